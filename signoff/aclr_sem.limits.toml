@@ -102,3 +102,8 @@ max = 3.0
 [[goal]]
 figure = "bench_bin_to_write_cycles"
 max = 10
+
+# outline set at RTL freeze: bounding box of the L at 42% utilization, 2,940 x 2,840 um
+[[goal]]
+figure = "die_area_um2"
+max = 8349600
