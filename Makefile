@@ -34,7 +34,7 @@ ROUTED_IMAGE := doc/images/$(TOP).png
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-test image cts route gds final signoff equiv clean-flow
+.PHONY: all synth floorplan place check-floorplan check-floorplan-test image cts route eco gds final signoff equiv clean-flow
 .PHONY: clock-report utilization scan-sim xcheck power-sources
 
 all: place check-floorplan
@@ -44,6 +44,7 @@ floorplan: $(RESULTS)/5_pins.odb
 place: $(RESULTS)/8_detail_place.odb
 cts: $(RESULTS)/9_cts.odb
 route: $(RESULTS)/11_detail_route.odb
+eco: $(RESULTS)/13_eco_slew.odb
 gds: $(FINAL)/$(TOP).gds
 final: gds $(ROUTED_IMAGE)
 image: $(IMAGE)
@@ -112,19 +113,21 @@ $(eval $(call layout_stage,8,detail_place,$(RESULTS)/7_scan_stitch.odb))
 $(eval $(call layout_stage,9,cts,$(RESULTS)/8_detail_place.odb $(FAST_LIB)))
 $(eval $(call layout_stage,10,global_route,$(RESULTS)/9_cts.odb))
 $(eval $(call layout_stage,11,detail_route,$(RESULTS)/10_global_route.odb))
+$(eval $(call layout_stage,12,eco_hold,$(RESULTS)/11_detail_route.odb flow/eco.tcl $(FAST_LIB)))
+$(eval $(call layout_stage,13,eco_slew,$(RESULTS)/12_eco_hold.odb flow/eco.tcl))
 
 # Final views and timing on extracted wires
-$(STAMPS)/final.sum: $(RESULTS)/11_detail_route.odb FORCE
-	$(call content_sum,$(RESULTS)/11_detail_route.odb flow/final.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+$(STAMPS)/final.sum: $(RESULTS)/13_eco_slew.odb FORCE
+	$(call content_sum,$(RESULTS)/13_eco_slew.odb flow/final.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v &: $(STAMPS)/final.sum
-	$(call run_stage,12_final,$(LAYOUT_ENV) $(LAYOUT_COMMAND) flow/final.tcl)
+	$(call run_stage,14_final,$(LAYOUT_ENV) $(LAYOUT_COMMAND) flow/final.tcl)
 
 # GDS: the final DEF streamed with the kit's cell layouts and the SRAM layouts
 KIT_GDS := $(KIT_SC)/gds/sky130_fd_sc_hd.gds $(foreach master,$(SRAM_MASTERS),$(KIT_SRAM)/gds/$(master).gds)
 GDS_ENV = GDS_DEF=$(FINAL)/$(TOP).def GDS_OUT=$@ GDS_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
   GDS_CELLS="$(KIT_GDS)" GDS_LAYER_MAP=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/def2gds.py
-	$(call run_stage,13_gds,$(GDS_ENV) python3 flow/def2gds.py)
+	$(call run_stage,15_gds,$(GDS_ENV) python3 flow/def2gds.py)
 
 # Picture of the routed layout, small enough for a README
 $(ROUTED_IMAGE): $(FINAL)/$(TOP).def flow/image.tcl

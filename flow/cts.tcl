@@ -5,10 +5,8 @@ source flow/common.tcl
 load_stage 8_detail_place $closing_corners
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-lassign [notch_corner [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] notch_x notch_y
-set core [$block getCoreArea]
 
 proc um {value} { expr {$value / double($::dbu)} }
 proc dbu {value} { expr {round($value * $::dbu)} }
@@ -18,82 +16,23 @@ proc inst_centre {inst} {
   list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Regions of the clk tree: the arm above the waist, the band west of the trace group, and the trace group
-set trace_west 1e9
-set macro_boxes {}
-foreach inst [macro_instances] {
-  set box [$inst getBBox]
-  lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  if {[string match u_trace* [$inst getName]]} {
-    set trace_west [expr {min($trace_west, [um [$box xMin]] - $macro_edge_channel)}]
-  }
-}
-
-proc region_of {x y} {
-  if {$y >= $::notch_y} {
-    return arm
-  }
-  expr {$x >= $::trace_west ? "trace" : "band"}
-}
-
-# Take the SRAM clock pins off the clock until the register tree stands
-set sram_clock_pins {}
-foreach inst [macro_instances] {
-  foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || $net eq "" || [$net getName] ne "clk"} {
-      error "cts: [$inst getName]/$pin is not on clk"
-    }
-    $iterm disconnect
-    lappend sram_clock_pins $iterm
-  }
-}
-
 proc loads_of {net} {
   lmap iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { set iterm } else continue
   }
 }
 
-# Find the centre of each clock gate's registers, which decides its region and weighs in its tap's place
-set gated_nets {}
-set gate_clock [dict create]
-set gate_weight [dict create]
-set gate_centre [dict create]
-foreach inst [$block getInsts] {
-  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  lappend gated_nets [$net getName]
-  dict set gate_clock [$net getName] [[[$inst findITerm CLK] getNet] getName]
-  set loads [loads_of $net]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $loads {
-    lassign [inst_centre [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $loads]
-  dict set gate_centre [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  dict set gate_weight [$inst getName] $count
+proc is_gate {inst} {
+  string match *dlclkp* [[$inst getMaster] getName]
 }
 
-# Sort the sinks of clk into the regions; a gate weighs as much as its registers
-set clock_net [$block findNet clk]
-set region_sinks [dict create arm {} band {} trace {}]
-set region_sum [dict create]
-foreach iterm [loads_of $clock_net] {
-  set inst [$iterm getInst]
-  lassign [expr {[dict exists $gate_centre [$inst getName]] ? [dict get $gate_centre [$inst getName]] : [inst_centre $inst]}] x y
-  set region [region_of $x $y]
-  set weight [expr {[dict exists $gate_weight [$inst getName]] ? [dict get $gate_weight [$inst getName]] : 1}]
-  dict lappend region_sinks $region $iterm
-  lassign [expr {[dict exists $region_sum $region] ? [dict get $region_sum $region] : {0 0 0}}] sum_x sum_y sum_w
-  dict set region_sum $region [list [expr {$sum_x + $weight * $x}] [expr {$sum_y + $weight * $y}] [expr {$sum_w + $weight}]]
+# Macro outlines, which no tree cell may overlap
+set macro_boxes {}
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# Keep a trunk buffer clear of the macros
 proc clear_of_macros {x y} {
   set margin $::trunk_macro_clearance
   foreach box $::macro_boxes {
@@ -110,23 +49,241 @@ proc clear_of_macros {x y} {
   list $x $y
 }
 
-set trunk_cells {}
-set trunk_nets {}
-proc trunk_buffer {name x y input} {
-  lassign [clear_of_macros $x $y] x y
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm X] connect $output
-  lappend ::trunk_cells $inst
-  lappend ::trunk_nets $output
-  return $output
+# Take the SRAM clock pins off the clock until the register tree stands
+set sram_clock_pins {}
+foreach inst [macro_instances] {
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq "" || [$net getName] ne "clk"} {
+      error "cts: [$inst getName]/$pin is not on clk"
+    }
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+  }
 }
 
-# Points at equal steps along a path that runs first upright, then across
+# Split points into groups by k-means, seeded along x; returns the centres and each point's group
+proc cluster_points {points count} {
+  set total [llength $points]
+  set order [lsort -real -index 0 $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lindex $order [expr {int(($index + 0.5) * $total / $count)}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups {}
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance 1e30
+      set index 0
+      foreach centre $centres {
+        lassign $centre u v
+        set distance [expr {($x - $u) * ($x - $u) + ($y - $v) * ($y - $v)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      lappend groups $best
+    }
+    set sums [lrepeat $count {0.0 0.0 0}]
+    foreach point $points group $groups {
+      lassign [lindex $sums $group] sum_x sum_y members
+      lset sums $group [list [expr {$sum_x + [lindex $point 0]}] [expr {$sum_y + [lindex $point 1]}] [incr members]]
+    }
+    set moved {}
+    foreach sum $sums centre $centres {
+      lassign $sum sum_x sum_y members
+      lappend moved [expr {$members ? [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]] : $centre}]
+    }
+    if {$moved eq $centres} break
+    set centres $moved
+  }
+
+  # Move the farthest members of an overfull group to the nearest group with room
+  set room [expr {int(ceil(1.25 * $total / $count))}]
+  set sizes [lrepeat $count 0]
+  foreach group $groups {
+    lset sizes $group [expr {[lindex $sizes $group] + 1}]
+  }
+  for {set group 0} {$group < $count} {incr group} {
+    if {[lindex $sizes $group] <= $room} continue
+    lassign [lindex $centres $group] u v
+    set members {}
+    set index 0
+    foreach point $points member $groups {
+      if {$member == $group} {
+        lassign $point x y
+        lappend members [list [expr {abs($x - $u) + abs($y - $v)}] $index]
+      }
+      incr index
+    }
+    foreach member [lrange [lsort -real -decreasing -index 0 $members] 0 [expr {[lindex $sizes $group] - $room - 1}]] {
+      set index [lindex $member 1]
+      lassign [lindex $points $index] x y
+      set best -1
+      set best_distance 1e30
+      for {set other 0} {$other < $count} {incr other} {
+        if {$other == $group || [lindex $sizes $other] >= $room} continue
+        lassign [lindex $centres $other] p q
+        set distance [expr {abs($x - $p) + abs($y - $q)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $other
+        }
+      }
+      lset groups $index $best
+      lset sizes $best [expr {[lindex $sizes $best] + 1}]
+      lset sizes $group [expr {[lindex $sizes $group] - 1}]
+    }
+  }
+  list $centres $groups
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_cell {inst x y} {
+  lassign [clear_of_macros $x $y] x y
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Split every gate of clk into copies, one at the centre of each cluster of its registers, so that each copy
+# drives a short tree of its own; the copies share the gate's enables
+set clock_net [$block findNet clk]
+set gate_master [$db findMaster $gate_cell]
+set drivers {}
+set cluster_nets {}
+foreach iterm [loads_of $clock_net] {
+  set gate [$iterm getInst]
+  if {![is_gate $gate]} continue
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [loads_of $output]
+  set count [expr {max(1, int(ceil([llength $loads] / double($cluster_size))))}]
+  lassign [cluster_points [lmap load $loads { inst_centre [$load getInst] }] $count] centres groups
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index == 0} {
+      set copy $gate
+      set net $output
+    } else {
+      set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [new_clock_net [$output getName]_copy$index]
+      [$copy findITerm GCLK] connect $net
+      foreach load $loads group $groups {
+        if {$group == $index} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+    }
+    place_cell $copy {*}[lindex $centres $index]
+    lappend drivers $copy
+    lappend cluster_nets [$net getName]
+  }
+  puts "cts: [$gate getName] drives [llength $loads] registers through $count copies"
+}
+
+# The ungated registers of clk in clusters of the same size, each behind a buffer at its centre
+set ungated [lmap iterm [loads_of $clock_net] { if {[is_gate [$iterm getInst]]} continue else { set iterm } }]
+set count [expr {int(ceil([llength $ungated] / double($cluster_size)))}]
+lassign [cluster_points [lmap load $ungated { inst_centre [$load getInst] }] $count] centres groups
+set clock_master [$db findMaster $clock_buffer]
+set cluster_master [$db findMaster $cluster_buffer]
+for {set index 0} {$index < $count} {incr index} {
+  set buffer [odb::dbInst_create $block $cluster_master clk_cluster_$index]
+  set net [new_clock_net clk_cluster_${index}_out]
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $clock_net
+  foreach load $ungated group $groups {
+    if {$group == $index} {
+      $load disconnect
+      $load connect $net
+    }
+  }
+  place_cell $buffer {*}[lindex $centres $index]
+  lappend drivers $buffer
+  lappend cluster_nets clk_cluster_${index}_out
+}
+puts "cts: [llength $ungated] ungated registers in $count clusters, [llength $drivers] cluster drivers in all"
+
+
+# Distribution: the cluster drivers are grouped by place, each group behind an inverter at its centre, and the
+# inverters again, until a few remain under one centre inverter; every driver is then the same number of stages from
+# the pin. Inverters drive the long wires in about half the time of a buffer of the same size.
+proc clock_input {inst} {
+  $inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]
+}
+
+set distribution_master [$db findMaster $distribution_cell]
+set tree_cells {}
+set tree_nets {}
+proc tree_cell {master name point} {
+  set inst [odb::dbInst_create $::block $master $name]
+  place_cell $inst {*}$point
+  set output [new_clock_net ${name}_out]
+  [$inst findITerm Y] connect $output
+  lappend ::tree_cells $inst
+  lappend ::tree_nets $output
+  return $inst
+}
+
+proc drive {driver loads} {
+  set net [[$driver findITerm Y] getNet]
+  foreach inst $loads {
+    set input [clock_input $inst]
+    $input disconnect
+    $input connect $net
+  }
+}
+
+set level $drivers
+set depth 0
+while {[llength $level] > $distribution_top} {
+  set fanout [lindex $distribution_fanout [expr {min($depth, [llength $distribution_fanout] - 1)}]]
+  incr depth
+  set count [expr {int(ceil([llength $level] / double($fanout)))}]
+  lassign [cluster_points [lmap inst $level { inst_centre $inst }] $count] centres groups
+  set next {}
+  for {set index 0} {$index < $count} {incr index} {
+    set members {}
+    foreach inst $level group $groups {
+      if {$group == $index} {
+        lappend members $inst
+      }
+    }
+    if {![llength $members]} continue
+    set driver [tree_cell $distribution_master clk_level${depth}_$index [lindex $centres $index]]
+    drive $driver $members
+    lappend next $driver
+  }
+  puts "cts: distribution level $depth has [llength $next] inverters"
+  set level $next
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $level {
+  lassign [inst_centre $inst] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre [list [expr {$sum_x / [llength $level]}] [expr {$sum_y / [llength $level]}]]
+set top [tree_cell $distribution_master clk_centre $centre]
+drive $top $level
+incr depth
+
+# Trunk from the pin to the centre, in stages of at most trunk_stage_length; the first stage is a buffer where the
+# count of inverters would otherwise be odd
 proc steps_along {from to count} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -145,119 +302,110 @@ proc steps_along {from to count} {
   return $points
 }
 
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-# The ungated registers of a region form a branch of their own behind one buffer, so that the branch can be
-# delayed as a whole to match the gated ones
-set branch_nets {}
-proc direct_branch {name feed sinks} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $sinks {
-    lassign [inst_centre [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $sinks]
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
-  $inst setLocation [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $feed
-  set net [odb::dbNet_create $::block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  foreach iterm $sinks {
-    $iterm connect $net
-  }
-  return ${name}_out
-}
-
-# Taps at the weighted centre of each region's sinks
-set taps [dict create]
-dict for {region sum} $region_sum {
-  lassign $sum sum_x sum_y sum_w
-  dict set taps $region [clear_of_macros [expr {$sum_x / $sum_w}] [expr {$sum_y / $sum_w}]]
-}
-if {[dict size $taps] != 3} {
-  error "cts: sinks of clk found in [dict keys $taps] only"
-}
-
-# Trunk: a buffer at the pin drives one branch to each tap, all branches with the same number of stages
+set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_point [list [expr {[um [$core xMin]] + 5.0}] [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
-set root_net [trunk_buffer clk_root {*}$pin_point $clock_net]
-set branch_steps 1
-dict for {region point} $taps {
-  set branch_steps [expr {max($branch_steps, int(ceil([distance $pin_point $point] / $trunk_stage_length)))}]
+set length [expr {abs([lindex $centre 0] - [lindex $pin_point 0]) + abs([lindex $centre 1] - [lindex $pin_point 1])}]
+set trunk_steps [expr {max(1, int(ceil($length / $trunk_stage_length)))}]
+set points [concat [list $pin_point] [lrange [steps_along $pin_point $centre $trunk_steps] 0 end-1]]
+set inverters [expr {$depth + [llength $points]}]
+set stages {}
+foreach point $points {
+  set master [expr {[llength $stages] == 0 && $inverters % 2 ? $clock_master : $distribution_master}]
+  set name [expr {[llength $stages] == 0 ? "clk_root" : "clk_trunk_[llength $stages]"}]
+  if {$master eq $clock_master} {
+    set inst [odb::dbInst_create $block $master $name]
+    place_cell $inst {*}$point
+    set output [new_clock_net ${name}_out]
+    [$inst findITerm X] connect $output
+    lappend tree_cells $inst
+    lappend tree_nets $output
+  } else {
+    set inst [tree_cell $master $name $point]
+  }
+  lappend stages $inst
 }
-set tap_nets {}
-dict for {region point} $taps {
-  set feed [trunk_buffer clk_${region}_0 {*}$pin_point $root_net]
-  set points [steps_along $pin_point $point $branch_steps]
-  set index 0
-  foreach step [lrange $points 0 end-1] {
-    set feed [trunk_buffer clk_${region}_[incr index] {*}$step $feed]
-  }
-  set tap_net [trunk_buffer clk_tap_$region {*}[lindex $points end] $feed]
-  lappend tap_nets [$tap_net getName]
-
-  # The region's clock gates stand around the tap, each a short way towards its registers, so that the roots of
-  # their trees do not crowd one spot; the ungated registers hang on a branch buffer of their own
-  set direct {}
-  foreach iterm [dict get $region_sinks $region] {
-    $iterm disconnect
-    set inst [$iterm getInst]
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-      lassign $point tap_x tap_y
-      lassign [dict get $gate_centre [$inst getName]] centre_x centre_y
-      set length [expr {max(1.0, hypot($centre_x - $tap_x, $centre_y - $tap_y))}]
-      set reach [expr {min($length, $gate_spread)}]
-      lassign [clear_of_macros [expr {$tap_x + ($centre_x - $tap_x) / $length * $reach}] \
-        [expr {$tap_y + ($centre_y - $tap_y) / $length * $reach}]] x y
-      $inst setLocation [dbu $x] [dbu $y]
-      $iterm connect $tap_net
-    } else {
-      lappend direct $iterm
-    }
-  }
-  if {[llength $direct]} {
-    lappend branch_nets [direct_branch clk_direct_$region $tap_net $direct]
-  }
-  puts [format "cts: tap %-5s at (%.0f, %.0f) um, %d sinks, %d stages from the pin" $region {*}$point \
-    [llength [dict get $region_sinks $region]] [expr {$branch_steps + 2}]]
+[clock_input [lindex $stages 0]] connect $clock_net
+foreach from [lrange $stages 0 end-1] to [lrange $stages 1 end] {
+  set output [$from findITerm [expr {[$from getMaster] eq $clock_master ? "X" : "Y"}]]
+  [clock_input $to] connect [$output getNet]
 }
+set last [lindex $stages end]
+[clock_input $top] connect [[$last findITerm [expr {[$last getMaster] eq $clock_master ? "X" : "Y"}]] getNet]
+puts "cts: [llength $drivers] cluster drivers, $depth levels to the centre, [llength $stages] trunk stages from the pin"
 
-# The same for ring_clk: its gate stays, and its ungated registers hang on a branch buffer of their own
+# ring_clk: its gate stays whole, and its ungated registers hang on a branch buffer of their own
 set ring_net [$block findNet ring_clk]
-set ring_direct {}
+set ring_nets {}
 foreach iterm [loads_of $ring_net] {
-  if {![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm disconnect
-    lappend ring_direct $iterm
+  set inst [$iterm getInst]
+  if {[is_gate $inst]} {
+    $inst swapMaster $gate_master
+    lappend ring_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-lappend branch_nets [direct_branch ring_clk_direct $ring_net $ring_direct]
+set ring_direct [lmap iterm [loads_of $ring_net] { if {[is_gate [$iterm getInst]]} continue else { set iterm } }]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $ring_direct {
+  lassign [inst_centre [$iterm getInst]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set buffer [odb::dbInst_create $block $clock_master ring_clk_direct]
+set net [new_clock_net ring_clk_direct_out]
+[$buffer findITerm A] connect $ring_net
+[$buffer findITerm X] connect $net
+foreach iterm $ring_direct {
+  $iterm disconnect
+  $iterm connect $net
+}
+place_cell $buffer [expr {$sum_x / [llength $ring_direct]}] [expr {$sum_y / [llength $ring_direct]}]
+lappend ring_nets ring_clk_direct_out
 
-# Legalize the trunk and the gates
+# Hang each SRAM clock pin on a buffer of its own beside it, fed from the nearest buffer of the first
+# distribution level; the balancing below sets its arrival
+set first_level [lmap inst $tree_cells { if {[string match clk_level1_* [$inst getName]]} { set inst } else continue }]
+set sram_nets {}
+foreach iterm $sram_clock_pins {
+  set box [$iterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nearest [lindex [lsort -real -index 0 [lmap inst $first_level {
+    lassign [inst_centre $inst] u v
+    list [expr {abs($u - $x) + abs($v - $y)}] $inst
+  }]] 0 1]
+  set inst [$iterm getInst]
+  set name clk_[string map {. _} [$inst getName]]_[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $clock_master $name]
+  place_cell $buffer $x $y
+  [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+  set net [new_clock_net ${name}_out]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  lappend sram_nets ${name}_out
+}
+
+# Legalize the new cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
-# Repair the slew of the moved gates' enables, with the scan controls free as in detailed placement
+# Repair the slew of the gates' enables, which now reach every copy, with the scan controls free as in detailed
+# placement
 set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 repair_design
 set_case_analysis 0 $scan_controls
 detailed_placement
 
-# Keep the trunk as designed; the tap nets get their trees
-set_dont_touch $trunk_cells
-set_dont_touch [lmap net $trunk_nets { if {[$net getName] in $tap_nets} continue else { set net } }]
-
-# Trees below the taps, behind each clock gate and on ring_clk
-clock_tree_synthesis -clk_nets [concat $tap_nets $branch_nets $gated_nets ring_clk] \
+# Keep the distribution as designed; each cluster driver drives its registers directly, and the tree builder makes
+# the trees of ring_clk
+set_dont_touch $tree_cells
+set_dont_touch $tree_nets
+clock_tree_synthesis -clk_nets [concat ring_clk $ring_nets] \
   -buf_list $tree_buffers -root_buf $clock_buffer {*}$::clock_tree_options
+unset_dont_touch $tree_nets
+unset_dont_touch $tree_cells
 
 # Registers, and SRAM clock pins, below a net of the tree
 proc tree_sinks {net} {
@@ -271,7 +419,7 @@ proc tree_sinks {net} {
       set master [[$inst getMaster] getName]
       if {[regexp {__(clk)?buf_} $master]} {
         lappend frontier [[$inst findITerm X] getNet]
-      } elseif {[[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1} && ![string match *dlclkp* $master]} {
+      } elseif {[[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1} && ![is_gate $inst]} {
         lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
@@ -279,29 +427,8 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Hang each SRAM clock pin on a buffer of its own beside it, fed from the tap of its region; the balancing
-# below then delays it to the registers' arrival
-foreach iterm $sram_clock_pins {
-  set box [$iterm getBBox]
-  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set inst [$iterm getInst]
-  set name clk_[string map {. _} [$inst getName]]_[[$iterm getMTerm] getName]
-  set tap [$block findNet clk_tap_[region_of {*}[inst_centre $inst]]_out]
-  lassign [clear_of_macros $x $y] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $tap
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  lappend branch_nets ${name}_out
-}
-
-# Balance the branches: each gate, each group of ungated registers and each SRAM pin is a branch, whose clock input
-# gets buffers until its sinks come as late as the latest branch of its clock
+# Balance the branches: each cluster driver and each SRAM pin is a branch, whose clock input gets buffers until
+# its sinks come as late as the latest branch of its clock
 set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
@@ -314,24 +441,22 @@ proc mean_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
-set branches {}
-foreach name $branch_nets {
-  set net [$block findNet $name]
+proc driver_input {net_name} {
+  set net [$::block findNet $net_name]
   set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-  set root "[[$driver getInst] getName]/A"
-  set clock [expr {[string match ring_* $name] ? "ring_clk" : "clk"}]
-  lappend branches [list $clock $root [tree_sinks $net]]
-}
-foreach name $gated_nets {
-  set net [$block findNet $name]
-  set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-  set root "[[$driver getInst] getName]/CLK"
-  set clock [dict get $gate_clock $name]
-  lappend branches [list $clock $root [tree_sinks $net]]
+  set inst [$driver getInst]
+  return "[$inst getName]/[expr {[is_gate $inst] ? "CLK" : "A"}]"
 }
 
-# Pad buffers of a branch stand in a row from its clock input towards its sinks, so that the chains of the gates
-# at one tap do not crowd one spot
+set branches {}
+foreach name [concat $cluster_nets $sram_nets] {
+  lappend branches [list clk [driver_input $name] [tree_sinks [$block findNet $name]]]
+}
+foreach name $ring_nets {
+  lappend branches [list ring_clk [driver_input $name] [tree_sinks [$block findNet $name]]]
+}
+
+# Pad buffers of a branch stand in a row from its clock input towards its sinks
 set pad_count 0
 proc pad_branch {root sinks count} {
   lassign [split $root /] inst_name pin
@@ -358,24 +483,24 @@ proc pad_branch {root sinks count} {
 set pad_step 0.0
 set target [dict create]
 for {set round 0} {$round < 4} {incr round} {
-  set arrivals {}
-  foreach branch $branches {
-    lassign $branch clock root sinks
-    set arrival [mean_arrival $sinks]
-    lappend arrivals $arrival
-    if {$round == 0 && (![dict exists $target $clock] || $arrival > [dict get $target $clock])} {
-      dict set target $clock $arrival
-    }
-  }
+  set arrivals [lmap branch $branches { mean_arrival [lindex $branch 2] }]
   if {$round == 0} {
+    foreach branch $branches arrival $arrivals {
+      set clock [lindex $branch 0]
+      if {![dict exists $target $clock] || $arrival > [dict get $target $clock]} {
+        dict set target $clock $arrival
+      }
+    }
+    foreach branch $branches arrival $arrivals {
+      puts [format "cts: branch %-48s before balancing %.3f ns" [lindex $branch 1] $arrival]
+    }
     dict for {clock time} $target {
       puts [format "cts: branches of %s are balanced to %.3f ns" $clock $time]
     }
   }
   if {$pad_step == 0.0} {
-    set probe [lindex $branches 0 1]
     set before [lindex $arrivals 0]
-    pad_branch $probe [lindex $branches 0 2] 1
+    pad_branch [lindex $branches 0 1] [lindex $branches 0 2] 1
     estimate_parasitics -placement
     set pad_step [expr {[mean_arrival [lindex $branches 0 2]] - $before}]
     set arrivals [lreplace $arrivals 0 0 [expr {$before + $pad_step}]]
@@ -396,7 +521,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 foreach branch $branches {
   lassign $branch clock root sinks
-  puts [format "cts: branch %-40s %-8s %5d sinks, mean arrival %.3f ns" $root $clock [llength $sinks] [mean_arrival $sinks]]
+  puts [format "cts: branch %-48s %-8s %5d sinks, mean arrival %.3f ns" $root $clock [llength $sinks] [mean_arrival $sinks]]
 }
 
 # Port budgets follow the tree from here on

@@ -110,15 +110,22 @@ set ring_chain 15
 set scan_bin_height 40.0
 
 # Clock tree
-# Trunk buffers stand at most 1000 um apart, and each branch from the pin gets the same number, so that the three
-# taps are reached through equal stages.
+# Every gate of clk is split into copies, and the ungated registers into clusters behind a buffer, about
+# cluster_size registers to each, so that a gate's load stays near 0.06 pF. Inverters group the cluster drivers by
+# place, distribution_fanout to an inverter at each level (the first level's, then the rest), until
+# distribution_top remain under one centre inverter, and a trunk joins the centre to the pin.
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set cluster_buffer sky130_fd_sc_hd__clkbuf_8
+set distribution_cell sky130_fd_sc_hd__clkinv_16
+set cluster_size 16
+set distribution_fanout {10 4}
+set distribution_top 3
 set trunk_stage_length 1000.0
 set trunk_macro_clearance 15.0
 set pad_buffer sky130_fd_sc_hd__clkbuf_4
 set pad_spacing 15.0
-set gate_spread 60.0
 set clock_max_skew 0.15
 set skew_target 0.25
 set insertion_target 2.5
@@ -142,8 +149,15 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 
 # Fill and detailed routing
-# Fill cells only: decap cells beside o21ai_0 and and2_0 broke npc.2 at sign-off (41 markers).
+# Decap cells beside o21ai_0 and and2_0 broke npc.2 at sign-off (41 markers in run s01); neither cell is used since.
 set fill_cells {
-  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
 set route_end_iteration 64
+
+# ECO on the routed layout
+# Sign-off reads hold at the fast corner and slew at the slow one each in a session of its own; the margins cover
+# what the ECO's own extraction and the router's last changes may still move.
+set eco_hold_margin 0.1
+set eco_slew_margin 15

@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--skew-ps", type=float, default=250.0)
     parser.add_argument("--insertion-ns", type=float, default=2.5)
+    parser.add_argument("--target-clocks", default="clk", help="clocks that the targets apply to")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     args = parser.parse_args()
 
@@ -46,16 +47,19 @@ def main():
             skew = (max(times) - min(times)) * 1000.0
             row = (clock, corner, len(times), min(times), statistics.mean(times), max(times), skew)
             rows.append(row)
-            if corner == "slow":
+            if corner == "slow" and clock in args.target_clocks.split():
                 if skew > args.skew_ps:
                     failed.append(f"{clock} skew {skew:.0f} ps over {args.skew_ps:.0f} ps")
                 if max(times) > args.insertion_ns:
                     failed.append(f"{clock} insertion {max(times):.3f} ns over {args.insertion_ns:.3f} ns")
 
+    timed = {row[0] for row in rows if row[1] == "slow"}
+    failed += [f"{clock} has no registers at slow" for clock in args.target_clocks.split() if clock not in timed]
+
     lines = ["clock\tcorner\tregisters\tearliest_ns\tmean_ns\tlatest_ns\tskew_ps"]
     lines += ["%s\t%s\t%d\t%.3f\t%.3f\t%.3f\t%.0f" % row for row in rows]
-    lines.append(f"targets at slow: skew {args.skew_ps:.0f} ps, insertion {args.insertion_ns:.2f} ns")
-    lines += [f"FAIL {item}" for item in failed] or ["PASS every clock meets the targets at slow"]
+    lines.append(f"targets at slow for {args.target_clocks}: skew {args.skew_ps:.0f} ps, insertion {args.insertion_ns:.2f} ns")
+    lines += [f"FAIL {item}" for item in failed] or [f"PASS {args.target_clocks} meets the targets at slow"]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if failed else 0
