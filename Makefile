@@ -179,13 +179,14 @@ equiv: $(RESULTS)/7_scan_stitch.v $(RESULTS)/1_synth.v
 # The whole flow from a clean build to GDS, the sign-off run and the own checks; every check runs, and any failure
 # fails the target at the end
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final THREADS=$(THREADS)
 	$(MAKE) power-sources
 	@failed=""; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed sign-off"; \
-	for check in clock-report utilization scan-sim xcheck equiv; do \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for check in clock-report utilization scan-sim xcheck equiv check-floorplan; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
