@@ -51,6 +51,7 @@ image: $(IMAGE)
 
 # Model, testbench, unit tests and continuous integration
 include mk/test.mk
+include mk/views.mk
 
 # Content sums: a stage runs again when the contents of its inputs change, not their dates.
 # The sum file is rewritten only when the sum differs, so make sees a newer prerequisite only then.
