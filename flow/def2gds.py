@@ -74,5 +74,22 @@ for layer in ("li1", 67), ("met1", 68), ("met2", 69), ("met3", 70), ("met4", 71)
             copied += 1
     print(f"def2gds: {name}: {copied} pin shapes on datatype 20")
 
+# Draw the outline as the L: the die less the notch, whose corner the hard placement blockage at the die's upper
+# right corner gives
+die = [int(value) for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", design, flags=re.M).groups()]
+blockages = design[design.index("\nBLOCKAGES"):design.index("END BLOCKAGES")] if "\nBLOCKAGES" in design else ""
+notches = [[int(value) for value in corner] for corner in
+           re.findall(r"^\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages, flags=re.M)]
+notches = [rect for rect in notches if rect[2] == die[2] and rect[3] == die[3]]
+if len(notches) != 1:
+    sys.exit(f"def2gds: expected one hard placement blockage at the die's upper right corner, found {len(notches)}")
+left, bottom, right, upper = (round(value / 1000.0 / layout.dbu) for value in die)
+notch_x, notch_y = (round(value / 1000.0 / layout.dbu) for value in notches[0][:2])
+outline_layer = layout.layer(235, 4)
+top.shapes(outline_layer).clear()
+points = [(left, bottom), (right, bottom), (right, notch_y), (notch_x, notch_y), (notch_x, upper), (left, upper)]
+top.shapes(outline_layer).insert(db.Polygon([db.Point(x, y) for x, y in points]))
+print(f"def2gds: outline drawn as the L, notch from ({notch_x * layout.dbu:.2f}, {notch_y * layout.dbu:.2f}) um")
+
 layout.write(out_file)
 print(f"def2gds: wrote {out_file}")

@@ -157,7 +157,8 @@ set fill_cells {
 set route_end_iteration 64
 
 # ECO on the routed layout
-# Sign-off reads hold at the fast corner and slew at the slow one each in a session of its own; the margins cover
-# what the ECO's own extraction and the router's last changes may still move.
+# Sign-off reads hold at the fast corner and slew at the slow one each in a session of its own, with another
+# extraction. Its wire capacitance is 12% lower on the median net than the layout tool's, but up to 1.38 times as
+# high on a few nets (30 of 20,000 above 1.2, run s05), so slew is repaired with 30% in hand.
 set eco_hold_margin 0.1
-set eco_slew_margin 15
+set eco_slew_margin 30
