@@ -6,8 +6,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 UNIT_TESTS := fft framer power accum fma mapper ring readout seq regs
 
-.PHONY: model cases cases-check bench bench-n128 bench-poppy unit $(addprefix unit-,$(UNIT_TESTS))
-.PHONY: verify early ci
+.PHONY: model cases cases-check bench bench-n128 bench-four-state unit $(addprefix unit-,$(UNIT_TESTS))
+.PHONY: verify early ci mutant-proofs
 
 # Reference model self-checks
 model:
@@ -32,8 +32,8 @@ bench:
 bench-n128:
 	bash tb/run_bench.sh -GFFT_POINTS=128
 
-bench-poppy:
-	bash tb/run_bench.sh --poppy
+bench-four-state:
+	bash tb/run_bench.sh --four-state
 
 # Unit tests
 unit: $(addprefix unit-,$(UNIT_TESTS))
@@ -57,6 +57,11 @@ unit-seq:
 	bash tests/unit/control/run_seq.sh
 unit-regs:
 	bash tests/unit/control/run_regs.sh
+
+# Equivalence proof of the FMA mutant that no bench can catch, and its refuted counterpart
+MUTANT_PROOF_DIR ?= build/mutant-proofs
+mutant-proofs:
+	bash scripts/mutant_proof.sh prove $(MUTANT_PROOF_DIR)
 
 # Sign-off checks of the sources: lock, design, bench, coverage and mutants
 verify:

@@ -8,14 +8,18 @@ points=256
 simulator=verilator
 seed=1
 prepare_only=0
+build=build/bench
+sources=()
 selected=()
 while [ $# -gt 0 ]; do
   case "$1" in
     -GFFT_POINTS=*) points="${1#-GFFT_POINTS=}" ;;
-    --poppy) simulator=poppy ;;
+    --four-state) simulator=four_state ;;
     --seed) seed="$2"; shift ;;
     --prepare) prepare_only=1 ;;
-    -*) echo "usage: tb/run_bench.sh [-GFFT_POINTS=128] [--poppy] [--seed N] [--prepare] [TEST...]"; exit 2 ;;
+    --build) build="$2"; shift ;;
+    --source) sources+=("$2"); shift ;;
+    -*) echo "usage: tb/run_bench.sh [-GFFT_POINTS=128] [--four-state] [--seed N] [--prepare] [--build DIR] [--source FILE] [TEST...]"; exit 2 ;;
     *) selected+=("$1") ;;
   esac
   shift
@@ -37,30 +41,41 @@ runs=(
   "+test=scan +ring_phase_ns=10.4"
 )
 
-build=build/bench
-models=$build/models
-mkdir -p "$models"
+# The file list names the models in build/bench, whatever the build folder
+models=build/bench/models
+mkdir -p "$models" "$build"
 
-# Copy the kit's memory models with their per-access messages off
+# Copy the kit's memory models with their per-access messages off. Each copy is renamed into
+# place, so that a run beside this one never reads a half-written model.
 for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do
   sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' \
-    "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$macro.v" > "$models/$macro.v"
-  grep -q "parameter VERBOSE = 0 ;" "$models/$macro.v" || { echo "cannot quiet $macro"; exit 2; }
+    "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$macro.v" > "$models/$macro.v.$$"
+  grep -q "parameter VERBOSE = 0 ;" "$models/$macro.v.$$" || { echo "cannot quiet $macro"; exit 2; }
+  mv -f "$models/$macro.v.$$" "$models/$macro.v"
 done
 
 # Copy the clock gate cell and its latch primitive
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sed -n '/^`ifndef SKY130_FD_SC_HD__SDLCLKP_1_V/,/^`endif  \/\/ SKY130_FD_SC_HD__SDLCLKP_1_V/p' \
-  "$cells/sky130_fd_sc_hd.v" > "$models/sky130_fd_sc_hd__sdlclkp_1.v"
+  "$cells/sky130_fd_sc_hd.v" > "$models/sky130_fd_sc_hd__sdlclkp_1.v.$$"
 sed -n '/^`ifndef SKY130_FD_SC_HD__UDP_DLATCH_P_V/,/^`endif  \/\/ SKY130_FD_SC_HD__UDP_DLATCH_P_V/p' \
-  "$cells/primitives.v" > "$models/sky130_fd_sc_hd__udp_dlatch_p.v"
-[ -s "$models/sky130_fd_sc_hd__sdlclkp_1.v" ] && [ -s "$models/sky130_fd_sc_hd__udp_dlatch_p.v" ] \
+  "$cells/primitives.v" > "$models/sky130_fd_sc_hd__udp_dlatch_p.v.$$"
+[ -s "$models/sky130_fd_sc_hd__sdlclkp_1.v.$$" ] && [ -s "$models/sky130_fd_sc_hd__udp_dlatch_p.v.$$" ] \
   || { echo "cannot extract the clock gate model"; exit 2; }
+mv -f "$models/sky130_fd_sc_hd__sdlclkp_1.v.$$" "$models/sky130_fd_sc_hd__sdlclkp_1.v"
+mv -f "$models/sky130_fd_sc_hd__udp_dlatch_p.v.$$" "$models/sky130_fd_sc_hd__udp_dlatch_p.v"
 
 [ $prepare_only -eq 1 ] && { echo "models copied to $models"; exit 0; }
 
-# Set N through a copy of the top whose default differs
+# Take each --source file ahead of the module of the same name in rtl/
 extra=()
+for source in "${sources[@]}"; do
+  [ -f "$source" ] || { echo "no source $source"; exit 2; }
+  extra+=("$source")
+  echo "using $source"
+done
+
+# Set N through a copy of the top whose default differs
 suffix=""
 if [ "$points" != 256 ]; then
   suffix="_n$points"
@@ -100,7 +115,7 @@ for run in "${runs[@]}"; do
   if [ "$simulator" = verilator ]; then
     "$binary" +verilator+seed+$seed +verilator+rand+reset+2 $run +period_ns=13.333 > "$log" 2> "$log.err"
   else
-    poppy sim --threads 2 --build-threads 2 -f tb/aclr_sem_tb.f "${extra[@]}" --top aclr_sem_tb --seed "$seed" \
+    bash tools/four_state_bench.sh tb/aclr_sem_tb.f aclr_sem_tb "$seed" "${extra[@]}" -- \
       $run +period_ns=13.333 > "$log" 2> "$log.err"
   fi
   status=$?

@@ -2,7 +2,7 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 HERE := $(ROOT)/tests/unit/fft
-BUILD := $(ROOT)/build/fft
+BUILD ?= $(ROOT)/build/fft
 PDK_ROOT ?= /opt/pdk
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 MACRO := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
@@ -12,6 +12,14 @@ SEED ?= 1
 RTL := $(ROOT)/rtl/aclr_fft.sv $(ROOT)/rtl/aclr_fft_butterfly.sv $(ROOT)/rtl/aclr_fft_stage.sv \
        $(ROOT)/rtl/aclr_fft_stage_sram.sv $(ROOT)/rtl/aclr_fft_twiddle.sv $(ROOT)/rtl/aclr_fft_twiddle_rom.sv \
        $(ROOT)/rtl/aclr_clock_gate.sv $(ROOT)/rtl/aclr_sram256.sv
+
+# Build with copies of RTL files, such as mutants, in place of those of the same name
+RTL_COPIES ?=
+ifneq ($(filter-out $(notdir $(RTL)),$(notdir $(RTL_COPIES))),)
+$(error $(filter-out $(notdir $(RTL)),$(notdir $(RTL_COPIES))) is no RTL file of this unit)
+endif
+RTL := $(filter-out $(addprefix $(ROOT)/rtl/,$(notdir $(RTL_COPIES))),$(RTL)) $(abspath $(RTL_COPIES))
+
 MODELS := $(BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
 SOURCES := $(HERE)/tb_aclr_fft.sv $(RTL) $(MODELS)
 

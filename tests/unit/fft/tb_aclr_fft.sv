@@ -62,7 +62,14 @@ module tb_aclr_fft;
   int          mismatches = 0;
   longint      last_slot_start = -1;
   longint      unit_edges = 0;
-  longint      gated_after_idle = 0;
+  longint      edges_seen = 0;
+  longint      since_input = LATENCY + 1;
+  bit          has_work = 1'b0;
+  bit          gate_checked = 1'b0;
+  longint      idle_cycles = 0;
+  longint      busy_cycles = 0;
+  longint      idle_edges = 0;
+  longint      missed_edges = 0;
   bit          plan_done = 1'b0;
 
   always #6.667 clk = ~clk;
@@ -221,9 +228,47 @@ module tb_aclr_fft;
     end
   end
 
-  // Count unit clock edges
-  always @(posedge dut.unit_clock) begin
-    unit_edges <= unit_edges + 1;
+  // Count edges of the gated unit clock
+  always @(posedge dut.u_clock_gate.gclk) begin
+    unit_edges++;
+  end
+
+  // Decide from the input whether the unit has work at this edge
+  // A sample leaves the pipeline LATENCY cycles after it entered, so the unit has work while
+  // in_valid is high and for LATENCY cycles after it. The gate must be open then, and shut after.
+  always @(posedge clk) begin
+    gate_checked = rst_n;
+    if (!rst_n)
+      since_input = LATENCY + 1;
+    else if (in_valid)
+      since_input = 0;
+    else if (since_input <= LATENCY)
+      since_input++;
+    has_work = since_input <= LATENCY;
+  end
+
+  // Compare half a cycle later, once the gated edge of this clk edge has been counted
+  always @(negedge clk) begin
+    if (gate_checked) begin
+      if (has_work) begin
+        busy_cycles++;
+        if (unit_edges == edges_seen) begin
+          if (missed_edges == 0)
+            $display("ERROR: the unit clock stopped in cycle %0d with a sample in the pipeline", cycle);
+          missed_edges++;
+          errors <= errors + 1;
+        end
+      end else begin
+        idle_cycles++;
+        if (unit_edges != edges_seen) begin
+          if (idle_edges == 0)
+            $display("ERROR: the unit clock ran in cycle %0d with no sample in the pipeline", cycle);
+          idle_edges++;
+          errors <= errors + 1;
+        end
+      end
+    end
+    edges_seen = unit_edges;
   end
 
   // Compare the output stream with the golden
@@ -274,22 +319,20 @@ module tb_aclr_fft;
     end
   end
 
-  // Finish after the last frame has drained
+  // Finish after the last frame has drained and the unit has been idle for a while
   initial begin
-    longint edges_before;
     wait (plan_done);
-    repeat (LATENCY + 2 * FFT_POINTS) @(posedge clk);
-    edges_before = unit_edges;
-    repeat (4 * FFT_POINTS) @(posedge clk);
-    if (unit_edges != edges_before) begin
-      $display("ERROR: the unit clock still runs %0d cycles after the last frame", LATENCY + 2 * FFT_POINTS);
+    repeat (LATENCY + 6 * FFT_POINTS) @(posedge clk);
+    if (idle_cycles == 0 || busy_cycles == 0) begin
+      $display("ERROR: the unit clock was watched in %0d cycles with work and %0d without", busy_cycles, idle_cycles);
       errors++;
     end
     if (frames_received != frames_sent) begin
       $display("ERROR: %0d frames sent, %0d received", frames_sent, frames_received);
       errors++;
     end
-    $display("tb: unit clock ran %0d of %0d cycles", unit_edges, cycle);
+    $display("tb: unit clock ran %0d of %0d cycles, %0d cycles with work, %0d without", unit_edges, cycle, busy_cycles, idle_cycles);
+    $display("tb: %0d unit clock edges without work, %0d cycles with work and no edge", idle_edges, missed_edges);
     if (errors == 0 && frames_sent > 0) begin
       $display("PASS: N=%0d, %0d frames bit-exact, latency %0d cycles", FFT_POINTS, frames_received, LATENCY);
       $finish;

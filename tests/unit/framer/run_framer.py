@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Framer unit test: stimulus, Verilator run and golden check."""
 
+import argparse
 import os
 import random
 import re
@@ -25,9 +26,9 @@ def log(message):
     print(f"[framer] {message}", flush=True)
 
 
-def copy_macros():
+def copy_macros(build_folder):
     """Copy the SRAM models into the build folder with VERBOSE set to 0."""
-    folder = os.path.join(BUILD, "macros")
+    folder = os.path.join(build_folder, "macros")
     os.makedirs(folder, exist_ok=True)
     paths = []
     for name in MACROS:
@@ -40,16 +41,26 @@ def copy_macros():
     return paths
 
 
-def build(work, points):
-    sources = [
-        os.path.join(HERE, "tb_framer.sv"),
-        os.path.join(REPO, "rtl", "aclr_framer.sv"),
-        os.path.join(REPO, "rtl", "aclr_clock_gate.sv"),
-        os.path.join(REPO, "rtl", "aclr_sram512.sv"),
-        os.path.join(REPO, "rtl", "aclr_sram256.sv"),
+def rtl_files(copies):
+    """RTL of the unit, with each copy in place of the file of the same name."""
+    names = ["aclr_framer.sv", "aclr_clock_gate.sv", "aclr_sram512.sv", "aclr_sram256.sv"]
+    files = {name: os.path.join(REPO, "rtl", name) for name in names}
+    for copy in copies:
+        name = os.path.basename(copy)
+        if name not in files:
+            raise SystemExit(f"FAIL: {copy} is no RTL file of the framer")
+        if not os.path.isfile(copy):
+            raise SystemExit(f"FAIL: no file {copy}")
+        files[name] = os.path.abspath(copy)
+        log(f"using {copy}")
+    return list(files.values())
+
+
+def build(work, points, rtl, build_folder):
+    sources = [os.path.join(HERE, "tb_framer.sv")] + rtl + [
         os.path.join(CELL_DIR, "primitives.v"),
         os.path.join(CELL_DIR, "sky130_fd_sc_hd.v"),
-    ] + copy_macros()
+    ] + copy_macros(build_folder)
     command = [
         "verilator", "--binary", "--timing", "--assert", "-j", "2",
         "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -235,6 +246,9 @@ def check(log_path, stdout, segments, points, coeff):
     outputs = []
     issued = []
     overruns = []
+    idle_edges = []
+    missed_edges = []
+    gate_counts = None
     end_cycle = None
     for text in open(log_path):
         fields = text.split()
@@ -246,13 +260,31 @@ def check(log_path, stdout, segments, points, coeff):
             issued.append(int(fields[1]))
         elif fields[0] == "V":
             overruns.append(int(fields[1]))
+        elif fields[0] == "I":
+            idle_edges.append(int(fields[1]))
+        elif fields[0] == "M":
+            missed_edges.append(int(fields[1]))
+        elif fields[0] == "C":
+            gate_counts = [int(v) for v in fields[1:4]]
         elif fields[0] == "T":
             errors.append(f"segment {fields[1]} did not finish")
         elif fields[0] == "E":
             end_cycle = int(fields[1])
-    if end_cycle is None:
+    if end_cycle is None or gate_counts is None:
         errors.append("simulation did not reach its end")
         return errors
+
+    # Gated clock against the unit's work
+    busy, idle, edges = gate_counts
+    log(f"gate: {edges} unit clock edges, {busy} cycles with work, {idle} without")
+    if busy == 0 or idle == 0:
+        errors.append(f"gate: watched {busy} cycles with work and {idle} without")
+    if idle_edges:
+        errors.append(f"gate: the unit clock ran in {len(idle_edges)} cycles without work, "
+                      f"the first at cycle {idle_edges[0]}")
+    if missed_edges:
+        errors.append(f"gate: the unit clock stopped in {len(missed_edges)} cycles with work, "
+                      f"the first at cycle {missed_edges[0]}")
 
     # Group the FFT input into frames
     frames = []
@@ -324,12 +356,12 @@ def check(log_path, stdout, segments, points, coeff):
     return errors
 
 
-def run(points, seed):
+def run(points, seed, build_folder, rtl):
     rng = random.Random(seed)
-    work = os.path.join(BUILD, f"framer_n{points}")
+    work = os.path.join(build_folder, f"framer_n{points}")
     os.makedirs(work, exist_ok=True)
     log(f"N={points}: building")
-    binary = build(work, points)
+    binary = build(work, points, rtl, build_folder)
 
     log(f"N={points}: writing stimulus (seed {seed})")
     coeff = [rng.getrandbits(32) for _ in range(points // 2)]
@@ -361,12 +393,18 @@ def run(points, seed):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="framer unit test")
+    parser.add_argument("--build", default=BUILD, help="build folder")
+    parser.add_argument("--source", action="append", default=[],
+                        help="copy of an RTL file to build in place of the file of the same name")
+    args = parser.parse_args()
     if shutil.which("verilator") is None:
         print("FAIL: verilator not found")
         return 1
+    rtl = rtl_files(args.source)
     failures = 0
     for points, seed in ((256, 11), (128, 12)):
-        errors = run(points, seed)
+        errors = run(points, seed, os.path.abspath(args.build), rtl)
         for error in errors[:20]:
             log(f"N={points}: {error}")
         if errors:

@@ -141,6 +141,61 @@ module tb_framer #(
     end
   end
 
+  // Count edges of the gated unit clock
+  int          unit_edges = 0;
+  int          edges_seen = 0;
+
+  always @(posedge dut.u_clock_gate.gclk) begin
+    unit_edges++;
+  end
+
+  // Decide from the pins whether the unit has work at this edge
+  // The framer has work from arm to disarm and while it drives in_valid. A frame launched in the
+  // cycle before the disarm reaches in_valid five cycles after its launch, so the three cycles
+  // after a disarm are not judged.
+  localparam int UNJUDGED_CYCLES = 3;
+
+  bit          gate_checked = 1'b0;
+  bit          armed_pins = 1'b0;
+  bit          has_work = 1'b0;
+  int          since_disarm = UNJUDGED_CYCLES + 1;
+  int          idle_cycles = 0;
+  int          busy_cycles = 0;
+
+  always @(posedge clk) begin
+    gate_checked = rst_n;
+    has_work = arm | armed_pins | in_valid;
+    if (!rst_n) begin
+      armed_pins = 1'b0;
+      since_disarm = UNJUDGED_CYCLES + 1;
+    end else if (arm) begin
+      armed_pins = 1'b1;
+    end else if (disarm) begin
+      armed_pins = 1'b0;
+      since_disarm = 0;
+    end else if (since_disarm <= UNJUDGED_CYCLES) begin
+      since_disarm++;
+    end
+    if (!has_work && since_disarm >= 1 && since_disarm <= UNJUDGED_CYCLES)
+      gate_checked = 1'b0;
+  end
+
+  // Compare half a cycle later, once the gated edge of this clk edge has been counted
+  always @(negedge clk) begin
+    if (gate_checked) begin
+      if (has_work) begin
+        busy_cycles++;
+        if (unit_edges == edges_seen)
+          $fdisplay(log_file, "M %0d", cycle);
+      end else begin
+        idle_cycles++;
+        if (unit_edges != edges_seen)
+          $fdisplay(log_file, "I %0d", cycle);
+      end
+    end
+    edges_seen = unit_edges;
+  end
+
   // Stimulus
   string       log_name;
   string       coeff_name;
@@ -283,6 +338,7 @@ module tb_framer #(
     end
 
     repeat (2 * FFT_POINTS) @(posedge clk);
+    $fdisplay(log_file, "C %0d %0d %0d", busy_cycles, idle_cycles, unit_edges);
     $fdisplay(log_file, "E %0d", cycle);
     $fclose(log_file);
     $display("tb_framer: finished at cycle %0d", cycle);
