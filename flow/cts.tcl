@@ -398,11 +398,11 @@ repair_design
 set_case_analysis 0 $scan_controls
 detailed_placement
 
-# Keep the distribution as designed; each cluster driver drives its registers directly, and the tree builder makes
-# the trees of ring_clk
+# Keep the distribution as designed; the tree builder makes the leaves below each cluster driver, whose edges must be
+# sharp at every register, and the trees of ring_clk
 set_dont_touch $tree_cells
 set_dont_touch $tree_nets
-clock_tree_synthesis -clk_nets [concat ring_clk $ring_nets] \
+clock_tree_synthesis -clk_nets [concat $cluster_nets ring_clk $ring_nets] -max_slew $clock_pin_slew \
   -buf_list $tree_buffers -root_buf $clock_buffer {*}$::clock_tree_options
 unset_dont_touch $tree_nets
 unset_dont_touch $tree_cells
@@ -458,7 +458,7 @@ foreach name $ring_nets {
 
 # Pad buffers of a branch stand in a row from its clock input towards its sinks
 set pad_count 0
-proc pad_branch {root sinks count} {
+proc pad_branch {root sinks cell} {
   lassign [split $root /] inst_name pin
   lassign [inst_centre [$::block findInst $inst_name]] x y
   set sum_x 0.0
@@ -471,51 +471,62 @@ proc pad_branch {root sinks count} {
   set dx [expr {$sum_x / [llength $sinks] - $x}]
   set dy [expr {$sum_y / [llength $sinks] - $y}]
   set length [expr {max(1.0, hypot($dx, $dy))}]
-  for {set step 0} {$step < $count} {incr step} {
-    incr ::pad_count
-    set offset [expr {min($length, $::pad_spacing * ($step + 1))}]
-    set location [clear_of_macros [expr {$x + $dx / $length * $offset}] [expr {$y + $dy / $length * $offset}]]
-    insert_buffer -buffer_cell $::pad_buffer -load_pins [list $root] -location $location \
-      -buffer_name clk_pad_$::pad_count -net_name clk_pad_out_$::pad_count
-  }
+  incr ::pad_count
+  set offset [expr {min($length, $::pad_spacing)}]
+  set location [clear_of_macros [expr {$x + $dx / $length * $offset}] [expr {$y + $dy / $length * $offset}]]
+  insert_buffer -buffer_cell $cell -load_pins [list $root] -location $location \
+    -buffer_name clk_pad_$::pad_count -net_name clk_pad_out_$::pad_count
 }
 
-set pad_step 0.0
+# The target of each clock is its latest branch
+set arrivals [lmap branch $branches { mean_arrival [lindex $branch 2] }]
 set target [dict create]
-for {set round 0} {$round < 4} {incr round} {
-  set arrivals [lmap branch $branches { mean_arrival [lindex $branch 2] }]
-  if {$round == 0} {
-    foreach branch $branches arrival $arrivals {
-      set clock [lindex $branch 0]
-      if {![dict exists $target $clock] || $arrival > [dict get $target $clock]} {
-        dict set target $clock $arrival
+foreach branch $branches arrival $arrivals {
+  set clock [lindex $branch 0]
+  puts [format "cts: branch %-48s before balancing %.3f ns" [lindex $branch 1] $arrival]
+  if {![dict exists $target $clock] || $arrival > [dict get $target $clock]} {
+    dict set target $clock $arrival
+  }
+}
+dict for {clock time} $target {
+  puts [format "cts: branches of %s are balanced to %.3f ns" $clock $time]
+}
+
+# Delay of each pad cell where it stands, measured on the branches that lag most, each of which needs more than
+# any one pad
+set lagging [lsort -real -decreasing -index 0 [lmap branch $branches arrival $arrivals {
+  list [expr {[dict get $target [lindex $branch 0]] - $arrival}] $branch
+}]]
+set pad_delay [dict create]
+foreach cell $pad_cells probe [lrange $lagging 0 [expr {[llength $pad_cells] - 1}]] {
+  lassign [lindex $probe 1] clock root sinks
+  set before [mean_arrival $sinks]
+  pad_branch $root $sinks $cell
+  estimate_parasitics -placement
+  dict set pad_delay $cell [expr {[mean_arrival $sinks] - $before}]
+  puts [format "cts: a pad of %s delays a branch by %.0f ps" $cell [expr {[dict get $pad_delay $cell] * 1000}]]
+}
+
+# Each round gives every branch the one pad that brings it nearest its target, where that pad brings it nearer
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  set added 0
+  foreach branch $branches {
+    lassign $branch clock root sinks
+    set lag [expr {[dict get $target $clock] - [mean_arrival $sinks]}]
+    set best ""
+    set best_error [expr {abs($lag)}]
+    dict for {cell delay} $pad_delay {
+      if {abs($lag - $delay) < $best_error - 0.005} {
+        set best $cell
+        set best_error [expr {abs($lag - $delay)}]
       }
     }
-    foreach branch $branches arrival $arrivals {
-      puts [format "cts: branch %-48s before balancing %.3f ns" [lindex $branch 1] $arrival]
-    }
-    dict for {clock time} $target {
-      puts [format "cts: branches of %s are balanced to %.3f ns" $clock $time]
+    if {$best ne ""} {
+      pad_branch $root $sinks $best
+      incr added
     }
   }
-  if {$pad_step == 0.0} {
-    set before [lindex $arrivals 0]
-    pad_branch [lindex $branches 0 1] [lindex $branches 0 2] 1
-    estimate_parasitics -placement
-    set pad_step [expr {[mean_arrival [lindex $branches 0 2]] - $before}]
-    set arrivals [lreplace $arrivals 0 0 [expr {$before + $pad_step}]]
-    puts [format "cts: one pad buffer delays a branch by %.0f ps" [expr {$pad_step * 1000}]]
-  }
-  set added 0
-  foreach branch $branches arrival $arrivals {
-    lassign $branch clock root sinks
-    set count [expr {int(floor(([dict get $target $clock] - $arrival) / $pad_step + 0.5))}]
-    if {$count > 0} {
-      pad_branch $root $sinks $count
-      incr added $count
-    }
-  }
-  puts "cts: balancing round $round added $added buffers"
+  puts "cts: balancing round $round added $added pads"
   if {$added == 0} break
   estimate_parasitics -placement
 }

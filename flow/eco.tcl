@@ -101,3 +101,13 @@ proc report_corner {stage corner} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/$stage.limits.txt
   puts [format "eco: %s at %s setup %.3f ns, hold %.3f ns" $stage $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+
+# Stop the flow where the routed layout still breaks a slew, load or fanout limit at this corner
+proc require_no_limit_violations {stage} {
+  set report [open $::reports/$stage.limits.txt]
+  set violations [regexp -all -line {\(VIOLATED\)} [read $report]]
+  close $report
+  if {$violations > 0} {
+    error "eco: $stage leaves $violations pins over a slew, load or fanout limit; see $::reports/$stage.limits.txt"
+  }
+}

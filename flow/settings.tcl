@@ -111,20 +111,29 @@ set scan_bin_height 40.0
 
 # Clock tree
 # Every gate of clk is split into copies, and the ungated registers into clusters behind a buffer, about
-# cluster_size registers to each, so that a gate's load stays near 0.06 pF. Inverters group the cluster drivers by
-# place, distribution_fanout to an inverter at each level (the first level's, then the rest), until
+# cluster_size registers to each; the tree builder makes each cluster's leaves. Inverters group the cluster
+# drivers by place, distribution_fanout to an inverter at each level (the first level's, then the rest), until
 # distribution_top remain under one centre inverter, and a trunk joins the centre to the pin.
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set cluster_buffer sky130_fd_sc_hd__clkbuf_8
 set distribution_cell sky130_fd_sc_hd__clkinv_16
-set cluster_size 16
+set cluster_size 32
 set distribution_fanout {10 4}
 set distribution_top 3
+
+# Slew at the registers' clock pins at ss: sign-off allows 150 ps at tt, which is about 0.6 times the slew at ss
+set clock_pin_slew 0.22
 set trunk_stage_length 1000.0
 set trunk_macro_clearance 15.0
-set pad_buffer sky130_fd_sc_hd__clkbuf_4
+# Pad cells of the balancing, from about 0.2 to 0.55 ns at ss, so that a branch can be brought within about
+# 0.1 ns of its target; a round adds at most one pad to each branch. Their inputs load the feed about as much as
+# a gate's clock pin, so that a pad does not delay the branch's siblings.
+set pad_cells {
+  sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+set pad_rounds 8
 set pad_spacing 15.0
 set clock_max_skew 0.15
 set skew_target 0.25
@@ -159,6 +168,7 @@ set route_end_iteration 64
 # ECO on the routed layout
 # Sign-off reads hold at the fast corner and slew at the slow one each in a session of its own, with another
 # extraction. Its wire capacitance is 12% lower on the median net than the layout tool's, but up to 1.38 times as
-# high on a few nets (30 of 20,000 above 1.2, run s05), so slew is repaired with 30% in hand.
+# high on a few nets (30 of 20,000 above 1.2), so slew is repaired with 20% in hand, before and after the setup
+# repair. A margin of 30% strung two dozen buffers on long SRAM address nets and broke setup by up to 3.9 ns.
 set eco_hold_margin 0.1
-set eco_slew_margin 30
+set eco_slew_margin 20
