@@ -661,20 +661,23 @@ Clocking
 ========
 
 ``clk`` enters at the west edge near y = 1,400 um. Every clock gate is
-split in the layout into copies of about 16 registers each, and the
-ungated registers are grouped the same way behind a buffer, so each
-cluster driver sees about 0.06 pF. The cluster drivers hang on a placed
-distribution of ``clkinv_16`` inverters: ten drivers to an inverter at
-the first level, four at the levels above, then one centre inverter,
-which a trunk of two stages joins to the pin. Every register is therefore
-the same number of stages from the pin, and whole pad buffers balance the
+split in the layout into copies of about 32 registers each, and the
+ungated registers are grouped the same way behind a buffer. The tree
+builder makes the leaves below each of these cluster drivers, with at
+most 0.22 ns of slew at the registers at ss, because sign-off allows
+150 ps at tt. The cluster drivers hang on a placed distribution of
+``clkinv_16`` inverters: ten drivers to an inverter at the first level,
+four at the levels above, then one centre inverter, which a trunk joins
+to the pin. Every register is therefore the same number of stages from
+the pin, and pads of four delays, from 0.16 to 0.55 ns at ss, balance the
 branches.
 
 Inverters drive the long wires of the distribution in about half the time
 of a buffer of the same size. At ss one such stage still costs about
 0.5 ns over 1,000 um and a clock gate about 0.5 ns, so the depth from the
 west pin sets the insertion delay. The plan's targets at the slow corner
-are 250 ps of skew and 2.5 ns of insertion delay. The SRAM clock pins
+are 250 ps of skew and 2.5 ns of insertion delay. The tree reaches about
+3.8 ns and 270 ps (run c02), so both stay open. The SRAM clock pins
 hang on buffers beside them, fed from the first distribution level and
 balanced to the registers. ``ring_clk`` enters at the north edge and
 drives only the ring stop and the ring side of the crossing FIFOs; the
