@@ -26,9 +26,15 @@ into the SRAMs' address pins are among those, and their drivers are small
 repair buffers, so the flow's 10% slew margin did not cover them.
 
 Fix: the stage ``13_eco_slew`` extracts the routed layout at the slow
-corner alone and runs ``repair_design`` with 30% margin on slew and load
-(15% at commit 2f08c3f, 30% from commit c8ef123), then reroutes the
-changed nets.
+corner alone and runs ``repair_design`` on slew and load before and after
+its setup repair, then reroutes the changed nets, and it stops the flow if
+a limit is still broken at its own reading. The margin is 20% from commit
+9b9f506. At commit 2f08c3f it was 15% with one repair. A margin of 30%
+strung two dozen repair buffers along long SRAM address nets (one path
+from ``u_power.pt_valid`` to ``u_trace1.u_macro/addr1[4]`` arrived at
+20.1 ns) and left setup at -3.928 ns; with 30% and one repair, setup
+repair then rebuilt logic in ``u_fft.g_stage[5]``'s twiddle ROM into an
+``o21ai_1`` that drove 1.079 ns of slew (1.056 ns at sign-off).
 
 Hold
 ====
@@ -62,22 +68,29 @@ Figures
      - s04 (b04bb13)
      - 2f08c3f, flow
      - 2f08c3f, sign-off
+     - 9b9f506, flow
+     - 9b9f506, sign-off
    * - Worst slew at ss
      - 1.131 ns (limit 1 ns)
      - under the limit with 15% margin
+     - all pins pass
+     - under the limit with 20% margin
      - all pins pass
    * - Hold at ff_n40C_1v95
      - +0.003 ns (flow: +0.098)
      - +0.092 before the ECO, +0.109 after
      - +0.101 ns
+     - +0.094 before the ECO, +0.103 after
+     - +0.099 ns
    * - Setup in func at ss
      - +0.635 ns
      - +0.412 ns
      - +0.685 ns
+     - +0.910 ns
+     - +1.074 ns
 
-The sign-off figures of commit 2f08c3f are from ``signoff run
-signoff/aclr_sem.toml --only slack,electrical`` on the layout built in the
-main checkout, which the whole run s05 rebuilt from a clean checkout. The
-ECO stages inserted 5 hold buffers and repaired 31 slew and 11 load
-violations (30 buffers, 18 resized cells), all routed with no router or
-antenna violation.
+The sign-off figures are from ``signoff run signoff/aclr_sem.toml --only
+slack,electrical`` (and ``clocks`` at 9b9f506) on the layouts built in the
+main checkout, which the whole runs s05 and s06 rebuilt from clean
+checkouts. At 9b9f506 the ECO stages changed 145 nets for hold and 1,187
+for slew, load and setup, all routed with no router or antenna violation.
