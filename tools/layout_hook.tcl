@@ -5,3 +5,8 @@ set_extraction_rules_file $::platform_dir/rcx_patterns.rules
 
 # Bound the tree builder's skew, which it would otherwise spend on timing
 set ::clock_tree_options [list -max_skew $::clock_max_skew]
+
+# Revision B keeps revision A's logic, which sign-off's frozen check compares: repairs only size and buffer
+if {[info exists ::flow_revision] && $::flow_revision eq "B"} {
+  set_opt_config -keep_logic 1
+}
