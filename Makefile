@@ -9,7 +9,17 @@ TOP := aclr_sem
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(TOP).func.sdc
 
+# Revision A has the full outline, revision B the outline less the south strip, built in a folder of its own
+REVISION ?= A
+ifeq ($(REVISION),A)
 BUILD ?= build/flow
+IMAGES := doc/images
+else ifeq ($(REVISION),B)
+BUILD ?= build/flow_b
+IMAGES := $(BUILD)/images
+else
+$(error REVISION must be A or B, not $(REVISION))
+endif
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
@@ -29,8 +39,8 @@ FINAL := $(BUILD)/final
 FAST_LIB := $(KIT_SC)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 OPENROAD ?= openroad
-IMAGE := doc/images/$(TOP)_placed.png
-ROUTED_IMAGE := doc/images/$(TOP).png
+IMAGE := $(IMAGES)/$(TOP)_placed.png
+ROUTED_IMAGE := $(IMAGES)/$(TOP).png
 
 include tools/tools.mk
 
@@ -104,12 +114,16 @@ $(RESULTS)/$(1)_$(2).odb: $(STAMPS)/$(2).sum
 	$$(call run_stage,$(1)_$(2),$(LAYOUT_ENV) $(LAYOUT_COMMAND) flow/$(2).tcl)
 endef
 
+ifeq ($(REVISION),A)
 $(eval $(call layout_stage,2,floorplan,$(RESULTS)/1_synth.v))
 $(eval $(call layout_stage,3,scan_swap,$(RESULTS)/2_floorplan.odb))
 $(eval $(call layout_stage,4,pdn,$(RESULTS)/3_scan_swap.odb))
 $(eval $(call layout_stage,5,pins,$(RESULTS)/4_pdn.odb))
 $(eval $(call layout_stage,6,global_place,$(RESULTS)/5_pins.odb))
 $(eval $(call layout_stage,7,scan_stitch,$(RESULTS)/6_global_place.odb $(RESULTS)/1_synth.synchronizers.txt))
+else
+include mk/revision.mk
+endif
 $(eval $(call layout_stage,8,detail_place,$(RESULTS)/7_scan_stitch.odb))
 $(eval $(call layout_stage,9,cts,$(RESULTS)/8_detail_place.odb $(FAST_LIB)))
 $(eval $(call layout_stage,10,global_route,$(RESULTS)/9_cts.odb))
@@ -181,21 +195,23 @@ equiv: $(RESULTS)/7_scan_stitch.v $(RESULTS)/1_synth.v
 # fails the target at the end
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
+OWN_CHECKS ?= clock-report utilization scan-sim xcheck equiv check-floorplan
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final THREADS=$(THREADS)
 	$(MAKE) power-sources
 	@failed=""; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	for check in clock-report utilization scan-sim xcheck equiv check-floorplan; do \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: all passed"
 
 # Feed points of the IR analysis, from the final DEF's met5 straps; the file is committed with the layout it fits
+POWER_SOURCES ?= signoff/$(TOP).power.toml
 power-sources: $(FINAL)/$(TOP).gds scripts/power_sources.py
-	python3 scripts/power_sources.py $(FINAL)/$(TOP).def signoff/$(TOP).power.toml
+	python3 scripts/power_sources.py $(FINAL)/$(TOP).def $(POWER_SOURCES)
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(STAMPS) $(VIEWS) $(FINAL)

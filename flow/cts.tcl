@@ -174,11 +174,15 @@ foreach iterm [loads_of $clock_net] {
       set copy $gate
       set net $output
     } else {
-      set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
+      set number $index
+      while {[$block findInst [$gate getName]_copy$number] ne "NULL" || [$block findNet [$output getName]_copy$number] ne "NULL"} {
+        incr number $count
+      }
+      set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$number]
       foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [new_clock_net [$output getName]_copy$index]
+      set net [new_clock_net [$output getName]_copy$number]
       [$copy findITerm GCLK] connect $net
       foreach load $loads group $groups {
         if {$group == $index} {

@@ -3,13 +3,97 @@
 source flow/common.tcl
 
 read_libraries
-read_verilog $results/1_synth.v
+if {$flow_revision eq "B"} {
+  read_verilog $revision_a_netlist
+} else {
+  read_verilog $results/1_synth.v
+}
 link_design aclr_sem
-read_constraints $func_sdc
-require_clean_setup floorplan
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Revision B takes revision A's final netlist, whose logic the sign-off's frozen check holds it to, without
+# revision A's clock tree and antenna diodes: every clock sink goes back onto its source's net, ahead of a tree of
+# revision B's own
+proc is_tree_cell {inst} {
+  regexp {__(clk)?(buf|inv|dlybuf|dlygate)} [[$inst getMaster] getName]
+}
+
+proc strip_tree {source} {
+  set sinks {}
+  set cells {}
+  set queue [list [list $source 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        lappend cells $inst
+        set odd [string match *inv* [[$inst getMaster] getName]]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [list [$output getNet] [expr {$inverted ^ $odd}]]
+          }
+        }
+      } else {
+        if {$inverted} {
+          error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] sits behind an odd number of inverters"
+        }
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $source} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  foreach inst $cells {
+    set outputs [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { $iterm getNet } else continue }]
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  return [llength $cells]
+}
+
+if {$flow_revision eq "B"} {
+  set sources [list [$block findNet clk] [$block findNet ring_clk]]
+  foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend sources [[$inst findITerm GCLK] getNet]
+    }
+  }
+  set removed 0
+  foreach net $sources {
+    incr removed [strip_tree $net]
+  }
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[string match *__diode_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr diodes
+    }
+  }
+  set dangling 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+      incr dangling
+    }
+  }
+  puts "floorplan: took $removed cells of revision A's clock tree, $diodes antenna diodes and $dangling unconnected nets out"
+}
+
+read_constraints $func_sdc
+require_clean_setup floorplan
 
 # Measure the cells, each flop as its scan twin, and the macros
 set cell_area 0.0
@@ -28,25 +112,89 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: netlist cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 
-# Size the L core from the area, then the die around it, both to whole tens of micrometres
-# The core of an L with the notch a quarter of the box, die width w, height a*w and margin m, has the area
-# 3a/4 w^2 - 3m(1+a)/2 w + 3m^2.
-set planned_area [expr {$outline_cell_area eq "measured" ? $cell_area : $outline_cell_area}]
-set core_l_area [expr {($planned_area + $macro_area) / ($target_utilization - $tap_share)}]
-set quadratic [expr {0.75 * $outline_aspect}]
-set linear [expr {1.5 * $core_margin * (1.0 + $outline_aspect)}]
-set constant [expr {3.0 * $core_margin * $core_margin - $core_l_area}]
-set exact_width [expr {($linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
-set die_width [expr {10 * round($exact_width / 10.0)}]
-set die_height [expr {10 * round($exact_width * $outline_aspect / 10.0)}]
-lassign [notch_corner $die_width $die_height] notch_x notch_y
-puts "floorplan: outline $die_width x $die_height um, notch from ($notch_x, $notch_y)"
+if {$flow_revision eq "A"} {
+  # Size the L core from the area, then the die around it, both to whole tens of micrometres
+  # The core of an L with the notch a quarter of the box, die width w, height a*w and margin m, has the area
+  # 3a/4 w^2 - 3m(1+a)/2 w + 3m^2.
+  set planned_area [expr {$outline_cell_area eq "measured" ? $cell_area : $outline_cell_area}]
+  set core_l_area [expr {($planned_area + $macro_area) / ($target_utilization - $tap_share)}]
+  set quadratic [expr {0.75 * $outline_aspect}]
+  set linear [expr {1.5 * $core_margin * (1.0 + $outline_aspect)}]
+  set constant [expr {3.0 * $core_margin * $core_margin - $core_l_area}]
+  set exact_width [expr {($linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
+  set die_width [expr {10 * round($exact_width / 10.0)}]
+  set die_height [expr {10 * round($exact_width * $outline_aspect / 10.0)}]
+  lassign [notch_corner $die_width $die_height] notch_x notch_y
+  set die_bottom 0
+  puts "floorplan: outline $die_width x $die_height um, notch from ($notch_x, $notch_y)"
+} else {
+  # Read the die, the notch and the macro places of revision A's final layout
+  set listing [open $revision_a_def]
+  set old_die {}
+  set notch_boxes {}
+  set old_macros [dict create]
+  set old_tracks [dict create]
+  while {[gets $listing line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> old_dbu]} {
+      continue
+    } elseif {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set old_die [list $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^TRACKS (X|Y) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)} $line -> axis start step layer]} {
+      dict set old_tracks $layer $axis [list $start $step]
+    } elseif {[string first sky130_sram_ $line] >= 0 &&
+        [regexp {^\s*- (\S+) sky130_sram_\S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name x y orient]} {
+      dict set old_macros $name [list $x $y $orient]
+    } elseif {[regexp {^\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      lappend notch_boxes [list $x0 $y0 $x1 $y1]
+    } elseif {[string match "SPECIALNETS *" $line]} {
+      break
+    }
+  }
+  close $listing
+  if {![info exists old_dbu] || [llength $old_die] != 4 || [llength $notch_boxes] != 1 || [dict size $old_macros] == 0 ||
+      [dict size $old_tracks] == 0} {
+    error "floorplan: $revision_a_def lacks its units, its die, its one hard blockage, its macros or its tracks"
+  }
+
+  # Cut the strip off revision A's die
+  lassign [lmap value $old_die { expr {$value / double($old_dbu)} }] die_left old_bottom die_width die_height
+  if {$die_left != 0} {
+    error "floorplan: revision A's die starts at x = $die_left um, not 0"
+  }
+  set die_bottom [expr {$old_bottom + $south_strip}]
+
+  # Fail if the notch differs from the one the later stages derive from the die's corner
+  lassign [lmap value [lindex $notch_boxes 0] { expr {$value / double($old_dbu)} }] old_x old_y old_right old_top
+  lassign [notch_corner $die_width $die_height] notch_x notch_y
+  if {abs($old_x - $notch_x) > 1e-6 || abs($old_y - $notch_y) > 1e-6 || $old_right != $die_width || $old_top != $die_height} {
+    error "floorplan: revision A's notch from ($old_x, $old_y) is not the one at ($notch_x, $notch_y)"
+  }
+  puts [format "floorplan: outline %g x %g um from y = %g um, notch from (%g, %g)" \
+    $die_width [expr {$die_height - $die_bottom}] $die_bottom $notch_x $notch_y]
+}
 
 # Die, core and rows
 initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-source $platform_dir/make_tracks.tcl
+  -die_area [list 0 $die_bottom $die_width $die_height] \
+  -core_area [list $core_margin [expr {$die_bottom + $core_margin}] [expr {$die_width - $core_margin}] \
+    [expr {$die_height - $core_margin}]]
+if {$flow_revision eq "A"} {
+  source $platform_dir/make_tracks.tcl
+} else {
+  # Lay every track where revision A has one, because the tool starts tracks at the die edge, and from the new edge
+  # the horizontal ones would fall off revision A's pins and the cells' pin grid
+  set bottom [expr {round($die_bottom * $old_dbu)}]
+  dict for {layer axes} $old_tracks {
+    if {![dict exists $axes X] || ![dict exists $axes Y]} {
+      error "floorplan: revision A lacks the X or Y tracks of $layer"
+    }
+    lassign [dict get $axes X] x_start x_step
+    lassign [dict get $axes Y] y_start y_step
+    set y_first [expr {$y_start + $y_step * int(ceil(($bottom - $y_start) / double($y_step)))}]
+    make_tracks $layer -x_offset [expr {$x_start / double($old_dbu)}] -x_pitch [expr {$x_step / double($old_dbu)}] \
+      -y_offset [expr {($y_first - $bottom) / double($old_dbu)}] -y_pitch [expr {$y_step / double($old_dbu)}]
+  }
+}
 
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -117,33 +265,57 @@ proc place_sram {name x top {orient R0}} {
   puts [format "floorplan: %-10s at (%.3f, %.3f) %s" $name $x $y $orient]
 }
 
-lassign [macro_size u_trace0] trace_width trace_height
-lassign [macro_size u_delay_hi] delay_width delay_height
-lassign [macro_size u_history] history_width history_height
-lassign [macro_size u_coeff] coeff_width coeff_height
+if {$flow_revision eq "A"} {
+  lassign [macro_size u_trace0] trace_width trace_height
+  lassign [macro_size u_delay_hi] delay_width delay_height
+  lassign [macro_size u_history] history_width history_height
+  lassign [macro_size u_coeff] coeff_width coeff_height
 
-# South band: the trace banks as a 2x2 group under the notch, read ports facing the channel between the rows
-set east_x [expr {$core_right - $macro_edge_channel - $trace_width}]
-set west_x [expr {$east_x - $macro_spacing - $trace_width}]
-set lower_top [grid_top [expr {$south_macro_floor + $trace_height}] up]
-set upper_top [grid_top [expr {$notch_y - $corner_keepout}] down]
-place_sram u_trace0 $west_x $lower_top
-place_sram u_trace1 $east_x $lower_top
-place_sram u_trace2 $west_x $upper_top MX
-place_sram u_trace3 $east_x $upper_top MX
+  # South band: the trace banks as a 2x2 group under the notch, read ports facing the channel between the rows
+  set east_x [expr {$core_right - $macro_edge_channel - $trace_width}]
+  set west_x [expr {$east_x - $macro_spacing - $trace_width}]
+  set lower_top [grid_top [expr {$south_macro_floor + $trace_height}] up]
+  set upper_top [grid_top [expr {$notch_y - $corner_keepout}] down]
+  place_sram u_trace0 $west_x $lower_top
+  place_sram u_trace1 $east_x $lower_top
+  place_sram u_trace2 $west_x $upper_top MX
+  place_sram u_trace3 $east_x $upper_top MX
 
-# North-west arm: the delay lines below the ring strip on the notch side, history and coefficients lower, by the west pins
-set delay_top [grid_top [expr {$core_top - $ring_strip}] down]
-set delay_hi_x [expr {$notch_x - $macro_edge_channel - $delay_width}]
-set delay_lo_x [expr {$delay_hi_x - $macro_spacing - $delay_width}]
-place_sram u_delay_hi $delay_hi_x $delay_top
-place_sram u_delay_lo $delay_lo_x $delay_top
+  # North-west arm: the delay lines below the ring strip on the notch side, history and coefficients lower, by the west pins
+  set delay_top [grid_top [expr {$core_top - $ring_strip}] down]
+  set delay_hi_x [expr {$notch_x - $macro_edge_channel - $delay_width}]
+  set delay_lo_x [expr {$delay_hi_x - $macro_spacing - $delay_width}]
+  place_sram u_delay_hi $delay_hi_x $delay_top
+  place_sram u_delay_lo $delay_lo_x $delay_top
 
-set history_top [grid_top [expr {$delay_top - $delay_height - $fft_band}] down]
-set history_x [expr {$core_left + $macro_edge_channel}]
-set coeff_x [expr {$notch_x - $corner_keepout - $coeff_width}]
-place_sram u_history $history_x $history_top
-place_sram u_coeff $coeff_x $history_top
+  set history_top [grid_top [expr {$delay_top - $delay_height - $fft_band}] down]
+  set history_x [expr {$core_left + $macro_edge_channel}]
+  set coeff_x [expr {$notch_x - $corner_keepout - $coeff_width}]
+  place_sram u_history $history_x $history_top
+  place_sram u_coeff $coeff_x $history_top
+} else {
+  # Put every macro where revision A has it
+  set orients {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90}
+  foreach inst [macro_instances] {
+    set name [$inst getName]
+    if {![dict exists $old_macros $name]} {
+      error "floorplan: $name has no place in revision A"
+    }
+    lassign [dict get $old_macros $name] x y orient
+    set x [expr {$x / double($old_dbu)}]
+    set y [expr {$y / double($old_dbu)}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [dict get $orients $orient] -exact
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {[$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu) || [$inst getOrient] ne [dict get $orients $orient]} {
+      error "floorplan: $name did not land at ($x, $y) $orient"
+    }
+    puts [format "floorplan: %-10s at (%.3f, %.3f) %s" [lindex [split $name .] 0] $x $y [$inst getOrient]]
+  }
+  if {[dict size $old_macros] != [llength [macro_instances]]} {
+    error "floorplan: revision A has [dict size $old_macros] macros, the netlist [llength [macro_instances]]"
+  }
+}
 
 # Rows around the macros, then taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x 4 -halo_width_y 4
@@ -219,6 +391,9 @@ foreach inst [macro_instances] {
   if {$y0 < $south_macro_floor} {
     lappend faults "$name lies below y = $south_macro_floor um"
   }
+  if {$flow_revision eq "B" && $y0 - $core_bottom < $south_macro_channel} {
+    lappend faults "$name leaves less than $south_macro_channel um to the south core edge"
+  }
   set dx [expr {max(0.0, max($x0 - $notch_x, $notch_x - $x1))}]
   set dy [expr {max(0.0, max($y0 - $notch_y, $notch_y - $y1))}]
   if {max($dx, $dy) < $corner_keepout} {
@@ -245,7 +420,10 @@ if {[llength $faults]} {
 set l_core [expr {($core_right - $core_left) * ($core_top - $core_bottom) - ($core_right - $notch_x) * ($core_top - $notch_y)}]
 set utilization [expr {($cell_area + $macro_area) / $l_core}]
 set summary [open $reports/2_floorplan.txt w]
-puts $summary [format "die_um %d %d" $die_width $die_height]
+puts $summary [format "die_um %g %g" $die_width [expr {$die_height - $die_bottom}]]
+if {$flow_revision eq "B"} {
+  puts $summary [format "die_bottom_um %g" $die_bottom]
+}
 puts $summary [format "notch_um %g %g" $notch_x $notch_y]
 puts $summary [format "core_l_area_um2 %.0f" $l_core]
 puts $summary [format "cell_area_um2 %.0f" $cell_area]

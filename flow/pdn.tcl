@@ -2,7 +2,12 @@
 
 source flow/common.tcl
 
-load_stage 3_scan_swap
+# Revision B's netlist comes with its scan flops, so it has no scan stage
+if {$flow_revision eq "B"} {
+  load_stage 2_floorplan
+} else {
+  load_stage 3_scan_swap
+}
 set block [ord::get_db_block]
 
 # Supply nets of the cells and the SRAMs
@@ -15,11 +20,67 @@ add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
+# Horizontal met5 straps of a DEF as {net width y left right} in um
+proc met5_straps {path} {
+  set straps {}
+  set listing [open $path]
+  set inside 0
+  while {[gets $listing line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      continue
+    } elseif {[string match "SPECIALNETS *" $line]} {
+      set inside 1
+    } elseif {[string match "END SPECIALNETS*" $line]} {
+      break
+    } elseif {!$inside} {
+      continue
+    } elseif {[regexp {^\s*- (\S+)} $line -> net]} {
+      continue
+    } elseif {[regexp {(?:ROUTED|NEW) met5 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)} $line -> \
+        width x0 y0 x1 y1]} {
+      if {$x1 eq "*"} { set x1 $x0 }
+      if {$y1 eq "*"} { set y1 $y0 }
+      if {$y0 != $y1 || ![info exists units]} {
+        error "pdn: cannot read the met5 strap of $net in $path: $line"
+      }
+      lappend straps [list $net [expr {$width / double($units)}] [expr {$y0 / double($units)}] \
+        [expr {min($x0, $x1) / double($units)}] [expr {max($x0, $x1) / double($units)}]]
+    }
+  }
+  close $listing
+  if {![llength $straps]} {
+    error "pdn: no met5 straps in $path"
+  }
+  return $straps
+}
+
 # Core grid: rails on met1, met4 straps in the channels, met5 straps over the whole block as its supply pins
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width $core_strap_width -pitch $core_strap_pitch -offset $core_strap_offset
-add_pdn_stripe -grid core_grid -layer met5 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
+if {$flow_revision eq "B"} {
+  # Start the met5 pattern with revision A's first core strap that lies wholly inside the new core, so that every
+  # strap keeps its place on the chip's grid
+  set core_left [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+  set core_bottom [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
+  set first {}
+  foreach strap [lsort -real -index 2 [met5_straps $revision_a_def]] {
+    lassign $strap net width y left
+    if {$left == $core_left && $y - $width / 2 >= $core_bottom} {
+      set first $strap
+      break
+    }
+  }
+  if {$first eq ""} {
+    error "pdn: revision A has no met5 core strap inside the new core"
+  }
+  lassign $first first_net width first_y
+  set start [expr {$first_net eq $power_net ? "POWER" : "GROUND"}]
+  add_pdn_stripe -grid core_grid -layer met5 -width $top_strap_width -pitch $top_strap_pitch \
+    -offset [expr {$first_y - $core_bottom}] -starts_with $start
+} else {
+  add_pdn_stripe -grid core_grid -layer met5 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
+}
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
@@ -55,3 +116,41 @@ foreach inst [macro_instances] {
 }
 
 save_stage 4_pdn
+
+# Compare the met5 straps with revision A's that lie inside the new core
+if {$flow_revision eq "B"} {
+  set kept {}
+  set dropped 0
+  foreach strap [met5_straps $revision_a_def] {
+    lassign $strap net width y
+    if {$y - $width / 2 >= $core_bottom} {
+      lappend kept [format "%s %.3f %.3f %.3f %.3f" {*}$strap]
+    } else {
+      incr dropped
+    }
+  }
+  set drawn [lmap strap [met5_straps $results/4_pdn.def] { format "%s %.3f %.3f %.3f %.3f" {*}$strap }]
+  set missing {}
+  foreach strap $kept {
+    if {$strap ni $drawn} { lappend missing $strap }
+  }
+  set extra {}
+  set repairs {}
+  foreach strap $drawn {
+    if {$strap in $kept} continue
+    if {[lindex $strap 3] == $core_left} {
+      lappend extra $strap
+    } else {
+      lappend repairs $strap
+    }
+  }
+  if {[llength $missing] || [llength $extra]} {
+    error "pdn: met5 differs from revision A, missing {[lrange $missing 0 4]}, added {[lrange $extra 0 4]}"
+  }
+  puts "pdn: [llength $kept] met5 straps where revision A has them, $dropped of revision A's lie below the new core"
+
+  # Channel repairs stop short of the block's edges and so are no supply pins of the chip's grid
+  foreach strap $repairs {
+    puts "pdn: met5 channel strap not in revision A: $strap"
+  }
+}

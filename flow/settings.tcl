@@ -165,6 +165,26 @@ set fill_cells {
 }
 set route_end_iteration 64
 
+# Revision
+# Revision B cedes a strip along the south edge and keeps revision A's coordinates, netlist, macros and side pins.
+# The macro floor and the side-pin floor keep their heights from revision A, which were chosen so that B moves
+# neither. Below the macros B keeps a channel of its own to the new core edge.
+set flow_revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "A"}]
+if {$flow_revision ni {A B}} {
+  error "settings: no revision $flow_revision"
+}
+if {$flow_revision eq "B"} {
+  set revision_a_netlist $::env(FLOW_REVISION_A_NETLIST)
+  set revision_a_def $::env(FLOW_REVISION_A_DEF)
+  set south_strip 229.0
+  set south_macro_channel 60.0
+
+  # 47% +- 2 is the target, with the same room of 6 points as revision A
+  set target_utilization 0.47
+  set utilization_band {0.45 0.49}
+  set utilization_limits {0.41 0.53}
+}
+
 # ECO on the routed layout
 # Sign-off reads hold at the fast corner and slew at the slow one each in a session of its own, with another
 # extraction. Its wire capacitance is 12% lower on the median net than the layout tool's, but up to 1.38 times as

@@ -247,9 +247,10 @@ foreach net [list $power_net $ground_net] {
 }
 check supply_pins [expr {$supply_pins > 0}] "no $supply_layer supply pins"
 
-# Scan chains: follow each from scan_in[i] through buffers to scan_out[i]
+# Scan chains: follow each from scan_in[i] through buffers and inverter pairs to scan_out[i]
 proc is_scan_flop {inst} { regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName] }
 proc is_repeater {inst} { regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName] }
+proc is_inverter {inst} { regexp {__(inv|clkinv)_} [[$inst getMaster] getName] }
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -258,22 +259,25 @@ proc output_net {inst} {
 }
 proc next_in_chain {net} {
   set found {}
-  set queue [list $net]
+  set queue [list [list $net 0]]
   while {[llength $queue]} {
-    set queue [lassign $queue current]
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
     if {$current eq "" || $current eq "NULL"} continue
     foreach bterm [$current getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
+        lappend found [list [expr {$inverted ? "inverted" : "port"}] [$bterm getName]]
       }
     }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found [list flop $inst]
+        lappend found [list [expr {$inverted ? "inverted" : "flop"}] $inst]
       } elseif {[is_repeater $inst]} {
-        lappend queue [output_net $inst]
+        lappend queue [list [output_net $inst] $inverted]
+      } elseif {[is_inverter $inst]} {
+        lappend queue [list [output_net $inst] [expr {!$inverted}]]
       }
     }
   }
@@ -336,6 +340,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     lassign [lindex $next 0] kind object
+    if {$kind eq "inverted"} {
+      set fault "an odd number of inverters after [llength $flops] flops"
+      break
+    }
     if {$kind eq "port"} {
       set end $object
       break

@@ -2,6 +2,7 @@
 """Utilization over the L outline, from a DEF and the LEF sizes of its masters."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -24,9 +25,18 @@ def lef_sizes(paths):
     return sizes, classes
 
 
-def limits_from_settings(path):
+def limits_from_settings(path, revision):
     text = Path(path).read_text()
+
+    # Revision B's limits stand in its own block of the settings, after revision A's
+    if revision != "A":
+        block = text.find('if {$flow_revision eq "%s"} {' % revision)
+        if block < 0:
+            sys.exit(f"utilization: {path} has no settings for revision {revision}")
+        text = text[block:]
     match = re.search(r"set utilization_limits \{([\d.]+) ([\d.]+)\}", text)
+    if match is None:
+        sys.exit(f"utilization: {path} has no utilization limits for revision {revision}")
     return float(match.group(1)), float(match.group(2))
 
 
@@ -36,6 +46,7 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--revision", default=os.environ.get("FLOW_REVISION", "A"))
     args = parser.parse_args()
 
     print(f"utilization: reading {args.def_file}", flush=True)
@@ -87,7 +98,7 @@ def main():
             cell_area += area
             counts["cells"] += 1
 
-    low, high = limits_from_settings(args.settings)
+    low, high = limits_from_settings(args.settings, args.revision)
     utilization = (cell_area + macro_area) / l_area
     with_taps = (cell_area + macro_area + tap_area) / l_area
     verdict = "PASS" if low <= utilization <= high else "FAIL"
