@@ -195,7 +195,7 @@ equiv: $(RESULTS)/7_scan_stitch.v $(RESULTS)/1_synth.v
 # fails the target at the end
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
-OWN_CHECKS ?= clock-report utilization scan-sim xcheck equiv check-floorplan
+OWN_CHECKS ?= clock-report utilization scan-sim xcheck equiv check-floorplan views-check
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final THREADS=$(THREADS)

@@ -11,8 +11,9 @@ export FLOW_REVISION_A_NETLIST := $(REVISION_A_NETLIST)
 export FLOW_REVISION_A_DEF := $(REVISION_A_DEF)
 
 SIGNOFF_CONFIG := signoff/$(TOP)_revb.toml
+SIGNOFF_OUT := build/signoff/revb
 POWER_SOURCES := signoff/$(TOP)_revb.power.toml
-OWN_CHECKS := clock-report utilization scan-sim xcheck compare-pins compare-pins-test
+OWN_CHECKS := clock-report utilization scan-sim xcheck check-floorplan views-check compare-pins compare-pins-test
 
 .PHONY: compare-pins compare-pins-test
 
