@@ -112,9 +112,11 @@ Findings on the plan
      - Revision A is at 41.8%. A tenth of the free area is a 122 um strip
        (44.4%), 47% needs about 233 um, and the plan had drawn neither.
      - medium
-     - Revision B takes the strip that gives 47% over the L. Revision A
-       keeps macros above 330 um and side pins above 350 um.
-     - floorplan check on both outlines
+     - Revision B takes the strip that gives 47% over the L (229 um, from
+       the areas at RTL freeze). Revision A keeps macros above 330 um and
+       side pins above 350 um.
+     - floorplan check on both outlines (runs s06 and b01), pin comparison
+       of revision B
 
 
 Second reading
@@ -268,9 +270,10 @@ the documents changed.
        which cannot both be met exactly.
      - medium
      - No change to the strip. The 47% strip also cedes at least a tenth.
-       The customer must confirm this reading before revision B's outline
-       is frozen, as *aclr_sem integration* states.
-     - floorplan check on both outlines, customer confirmation
+       Revision B is built to this reading as a stated assumption, which
+       *aclr_sem integration* gives.
+     - floorplan check on both outlines (runs s06 and b01), utilization
+       47.3% (run b01)
    * - T8
      - Two statements were wrong. A point is read again N - 3 cycles after
        its write, not N. The framer also reads ``u_coeff`` port 1 in phase

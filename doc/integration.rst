@@ -8,17 +8,81 @@ two revisions that share one netlist. Its function, ports and registers
 are given in *aclr_sem specification* and *aclr_sem interface*.
 
 
-Clocks and resets
-=================
+Revisions
+=========
 
-You supply two clocks. ``clk`` runs at 75 MHz and enters on the west edge
-near y = 1,400 um. ``ring_clk`` runs at 25 MHz, asynchronous to ``clk``,
-and enters on the north edge. In scan shift both run at 25 MHz.
+Revision A has the full outline, a bounding box of 2,940 x 2,840 um with
+the notch from (1,470, 1,418.96) um to the upper right corner. Revision B
+keeps revision A's coordinates and moves only the south edge, from y = 0
+to y = 229 um. Both have the same netlist, the same timing targets and the
+same notch.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
-synchronized inside the block, so its release needs no timing at the chip
-level, and you may assert either one alone. The effect of each is given in
-*aclr_sem specification*, section Clocks, resets and modes.
+The requirements ask for the strip to take a tenth of the free area and
+for about 47% utilization. These disagree: a tenth of the free area is a
+strip of 123 um and gives 44.6%. Revision B is built on the stated
+assumption that 47% governs. Its 229 um strip gives 47% and cedes more
+than a tenth (see *aclr_sem specification*, section Revision B). If you
+need the narrower strip, revision B's outline must be built again.
+
+North, west and notch pins are identical in both revisions: same name,
+layer and rectangle. South pins keep their x positions and order on the
+moved edge. The pin comparison (``make compare-pins REVISION=B``) checks
+this on the final layouts.
+
+
+Hand-off views
+==============
+
+``make views`` builds the views of revision A, and ``make views
+REVISION=B`` those of revision B, from the finished layout of that
+revision (``make final`` first). They are written to
+``build/flow/handoff/`` and ``build/flow_b/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``aclr_sem.gds``
+     - full layout with the SRAM layouts merged; the outline layer
+       (235/4) is the L
+   * - Abstract
+     - ``aclr_sem.lef``
+     - placement and routing at the chip level
+   * - Timing models
+     - ``aclr_sem.ss_100C_1v60.lib``, ``aclr_sem.ff_n40C_1v95.lib``
+     - chip-level timing at the slow and the fast corner
+   * - Netlist
+     - ``aclr_sem.v``
+     - gate-level netlist with the scan chains and the SRAM instances
+   * - Parasitics
+     - ``aclr_sem.ss_100C_1v60.spef``, ``aclr_sem.ff_n40C_1v95.spef``
+     - flat timing of the chip with the block's netlist
+   * - Constraints
+     - ``aclr_sem.func.sdc``, ``aclr_sem.shift.sdc``
+     - the block's own clocks, port budgets, drivers and loads, with the
+       port budgets resolved to the layout's reference registers
+   * - Pin placement
+     - ``aclr_sem.pins.csv``
+     - name, direction, edge, layer and rectangle of every pin, in um
+
+The abstract gives the bounding box as its size and the L as an
+``OVERLAP`` obstruction polygon. Obstructions cover the L on li1 and met1
+to met4, stand back from the pins, and leave the notch free, so you can
+place the trigger block there. Your technology LEF must define an
+``OVERLAP`` layer for the L to be read; without one a tool sees the full
+rectangle. Each timing model was written in a session with its corner
+alone, so the fast model carries the fast clock-to-output. The models'
+arcs carry no on-chip variation: apply the chip's own 5% derates at the
+chip level.
+
+``make views-check`` holds each view to the final layout: the abstract's
+outline and pins against the DEF, the pin table against the DEF, each SDC
+read alone at both corners, the ports of every view, and the models' port
+slacks against flat timing of the netlist with its SPEF at each corner
+(within 50 ps).
 
 
 Pins
@@ -27,42 +91,85 @@ Pins
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Interface
+   * - Interface
      - Pins
-   * - West
-     - ``clk``, ``rst_n``, samples from the down-converter, LO handshake,
-       scan
-     - 80
-   * - North
-     - Register ring, ``ring_clk``, ``ring_rst_n``
-     - 38
-   * - Notch
-     - ``flag_done``, ``flag_limit_fail`` to the trigger block
-     - 2
-   * - South
-     - Trace readout to the acquisition memory controller
-     - 45
-   * - East
-     - none
-     - 0
+     - Edge, layer
+     - Place in revision A (um)
+   * - Clock and reset
+     - ``clk``, ``rst_n``
+     - west, met3
+     - y = 1,392.8 to 1,399.9
+   * - Samples from the down-converter
+     - ``iq_i[15:0]``, ``iq_q[15:0]``, ``iq_valid``, ``iq_span_start``
+     - west, met3
+     - y = 1,454.0 to 1,542.4
+   * - LO handshake
+     - ``lo_req``, ``lo_span[3:0]``, ``lo_ack``, ``lo_ack_span[3:0]``
+     - west, met3
+     - y = 1,379.2 to 1,405.1
+   * - Scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west, met3
+     - y = 351.1 to 2,818.1
+   * - Register ring
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - north, met2
+     - x = 1,215.5 to 1,459.3
+   * - Flags to the trigger block
+     - ``flag_done`` (met2, lower notch edge), ``flag_limit_fail`` (met3,
+       west notch edge)
+     - notch
+     - near the inner corner (1,470, 1,418.96)
+   * - Trace readout
+     - ``rd_valid``, ``rd_data[31:0]``, ``rd_index[10:0]``, ``rd_ready``
+     - south, met2
+     - x = 1,420.6 to 1,461.1; y = 0 in revision A, 229 in revision B
 
-Signal pins and routing stay on met1 to met4. No cell, wire or pin of the block lies in
-the notch, and the LEF abstract describes the L shape, so you can place the
-trigger block there without a blockage of your own.
+The east edge has no pins. ``aclr_sem.pins.csv`` gives the exact
+rectangle of each pin of each revision.
 
 
-Power
-=====
+Clocks and resets
+=================
 
-The supply pins are met5 straps running east-west over the whole block,
-3.1 um wide at a 180 um pitch for each net (``vccd1`` and ``vssd1``). They
-are your chip grid's met5 straps, drawn at its pitch and offsets, and your
-grid continues them across the block. The block uses met5 for nothing
-else. The block holds its own static IR drop to 3% per rail, with each
-strap fed at its two ends on the outline and 5 mW assumed for each SRAM.
-The drop of your grid up to those ends adds to it, so the chip's budget
-must leave room for both.
+You supply two clocks. ``clk`` runs at 75 MHz and enters on the west edge
+near y = 1,400 um. ``ring_clk`` runs at 25 MHz, asynchronous to ``clk``,
+and enters on the north edge. In scan shift both run at 25 MHz.
+
+The block's clock tree is in the timing models and the netlist. Your
+chip's tree must balance the block's registers against those of the
+blocks it talks to, so use the latency of each model at its corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Revision A (run s06)
+     - Revision B (run b01)
+   * - ``clk`` at ss_100C_1v60
+     - 3.53 to 3.80 ns, mean 3.63 ns
+     - 3.27 to 3.52 ns, mean 3.38 ns
+   * - ``clk`` at ff_n40C_1v95
+     - 1.32 to 1.45 ns, mean 1.37 ns
+     - 1.23 to 1.33 ns, mean 1.28 ns
+   * - ``ring_clk`` at ss_100C_1v60
+     - 2.32 to 2.34 ns
+     - 2.29 to 2.32 ns
+   * - ``ring_clk`` at ff_n40C_1v95
+     - 0.85 to 0.88 ns
+     - 0.84 to 0.88 ns
+
+These are the clock report's figures, the latency from the clock pin to
+the registers. The plan aimed at 2.5 ns at the slow corner; the reasons
+for the difference are in run c02.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+synchronized inside the block, so its release needs no timing at the chip
+level, and you may assert either one alone. ``rst_n`` alone resets the
+``clk`` domain and answers every unanswered ring read with an error
+response. ``ring_rst_n`` alone resets the ring side, which then ignores
+beats until the next beat marked first. The full behaviour of each is
+given in *aclr_sem specification*, section Clocks, resets and modes.
 
 
 Timing
@@ -98,10 +205,27 @@ Timing
 
 Each budget is the external delay that your side may use, counted from the
 mean arrival of the clock at the block's registers, not at its clock pin.
-The block's clock insertion delay (target 2.5 ns at the slow corner) is in
-the Liberty model, so your clock tree must balance the block's registers
-with those of the blocks it talks to. Inputs assume a
-sky130_fd_sc_hd__buf_4 driver, and outputs a 20 fF load.
+Inputs assume a ``sky130_fd_sc_hd__buf_4`` driver, and outputs a 20 fF
+load.
+
+
+Power
+=====
+
+The supply pins are met5 straps running east-west over the whole block,
+3.1 um wide at a 180 um pitch for each net (``vccd1`` and ``vssd1``), at
+the chip grid's pitch and offsets. Your grid continues them across the
+block: feed each strap at its two ends on the outline. Over two of the
+SRAMs the macro grid adds two further ``vccd1`` stripes on met5
+(y = 800.70 and 2,718.30 um in revision A), which are part of the supply
+pins too; nothing else of the block uses met5. In revision B the straps
+that ended on the old south edge end on the new one, and every strap keeps
+its y position.
+
+The block's own static IR drop is 0.52% per rail in revision A (9.4 mV,
+run s06, with 5 mW for each SRAM), against the specification's 3%. The
+drops of the two levels add, so your grid may use up to 2.48% from the
+pads to the strap ends; revision B's figure is in its release run.
 
 
 Scan
@@ -115,54 +239,4 @@ at 25 MHz, treated as unrelated. ``scan_mode`` bypasses the reset
 synchronizers, so the reset pins control every flop directly, and
 ``scan_en`` is also the test enable of every clock gate. Both are static
 test controls, not registered at the pin, and must be held at 0 in
-functional mode.
-
-
-Revisions A and B
-=================
-
-Revision A has the full outline. In revision B the south edge moves north
-by a strip of about 233 um (an estimate, fixed from the measured areas),
-and utilization rises from 42% to about 47%. The requirements ask both for
-a tenth of the free area and for about 47%. Revision B takes the strip
-that gives 47%, which also cedes more than a tenth (see *aclr_sem
-specification*, section Revision B). This reading must be confirmed by the
-customer before revision B's outline is frozen.
-
-Both revisions have the same netlist and the same timing targets.
-Revision B keeps revision A's coordinates. North, west and notch pins are
-identical in both. South pins keep their x positions and order on the
-moved edge.
-
-
-Hand-off views
-==============
-
-Each revision is delivered in ``build/handoff/<rev>/``, where ``<rev>``
-names the revision.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Contents
-   * - Layout
-     - ``aclr_sem.gds``
-     - Full layout with the SRAM macros merged
-   * - Abstract
-     - ``aclr_sem.lef``
-     - L-shaped outline, pins, met5 supply straps and obstructions on met1
-       to met4
-   * - Timing model
-     - ``aclr_sem.lib``
-     - Liberty model of the ports, including the clock insertion delay
-   * - Netlist
-     - ``aclr_sem.v``
-     - Gate-level netlist with the scan chains and the SRAM instances
-   * - Parasitics
-     - ``aclr_sem.spef``
-     - Extracted parasitics of the routed block
-   * - Constraints
-     - ``aclr_sem.sdc``
-     - Clocks, port budgets, drivers and loads
+functional mode. Revision B keeps revision A's chains.

@@ -121,6 +121,64 @@ if {$flow_revision eq "A"} {
   puts "pins: [llength $old_pins] pins from revision A, $moved of them moved north by [expr {$shift / double($dbu)}] um"
 }
 
+# Close the notch's edge strips on the pin layers, which the floorplan leaves open for the pin placer, except beside
+# the flag pins: revision B copies its pins, and its router laid wires 0.08 um into the strips
+if {$flow_revision eq "B"} {
+  set die [$block getDieArea]
+  lassign [notch_corner [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] notch_x notch_y
+  set right [expr {[$die xMax] / double($dbu)}]
+  set top [expr {[$die yMax] / double($dbu)}]
+  set strip 0.5
+  set gap 1.0
+  set closed 0
+  foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
+    set tech_layer [[$block getTech] findLayer $layer]
+    set west_gaps {}
+    set lower_gaps {}
+    foreach bterm [$block getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $layer} continue
+          set x0 [expr {[$box xMin] / double($dbu)}]
+          set y0 [expr {[$box yMin] / double($dbu)}]
+          set x1 [expr {[$box xMax] / double($dbu)}]
+          set y1 [expr {[$box yMax] / double($dbu)}]
+          if {abs($x1 - $notch_x) < 0.01 && $y1 > $notch_y} {
+            lappend west_gaps [list [expr {$y0 - $gap}] [expr {$y1 + $gap}]]
+          }
+          if {abs($y1 - $notch_y) < 0.01 && $x1 > $notch_x} {
+            lappend lower_gaps [list [expr {$x0 - $gap}] [expr {$x1 + $gap}]]
+          }
+        }
+      }
+    }
+    # Spans of each strip between the gaps
+    foreach {edge from to gaps} [list west $notch_y $top $west_gaps lower $notch_x $right $lower_gaps] {
+      set start $from
+      foreach span [lsort -real -index 0 $gaps] {
+        lassign $span low high
+        if {$low > $start} {
+          lappend spans [list $edge $start $low]
+        }
+        set start [expr {max($start, $high)}]
+      }
+      lappend spans [list $edge $start $to]
+    }
+    foreach span $spans {
+      lassign $span edge low high
+      if {$edge eq "west"} {
+        set box [list $notch_x $low [expr {$notch_x + $strip}] $high]
+      } else {
+        set box [list $low $notch_y $high [expr {$notch_y + $strip}]]
+      }
+      odb::dbObstruction_create $block $tech_layer {*}[lmap value $box { expr {round($value * $dbu)} }]
+      incr closed
+    }
+    set spans {}
+  }
+  puts "pins: closed the notch's edge strips with $closed obstructions"
+}
+
 # Record each pin's edge
 set listing [open $reports/5_pins.tsv w]
 puts $listing "pin\tlayer\tx_um\ty_um"

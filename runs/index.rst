@@ -2,7 +2,7 @@
 Runs
 ====
 
-runs/signoff.csv holds the main figures of run s04, written by the sign-off
+runs/signoff.csv holds the main figures of run s06, written by the sign-off
 command's --record; the record check compares later runs with it.
 
 Each row is one run of the flow or of the sign-off checks that decided
@@ -114,3 +114,63 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 598,766
      - `s04 <s04-signoff.rst>`_
+   * - v03
+     - c8ef123 (RTL 1ce606c)
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `v03 <v03-mutants.rst>`_
+   * - c02
+     - a5cb8fb to 9b9f506
+     - clock tree, routed
+     - +1.074 (s06)
+     - 0
+     - +0.099 (ff, s06)
+     -
+     -
+     -
+     - `c02 <c02-clock-tree.rst>`_
+   * - e01
+     - b04bb13 to 9b9f506
+     - ECO stages
+     - +0.910 (flow)
+     - 0
+     - +0.103 (ff, flow)
+     -
+     -
+     -
+     - `e01 <e01-eco.rst>`_
+   * - s05
+     - 2f08c3f
+     - whole sign-off
+     - +0.685 func, +6.804 shift
+     - 0
+     - +0.101 (ff)
+     -
+     - 0
+     - 602,497
+     - `s05 <s05-signoff.rst>`_
+   * - s06
+     - 9b9f506
+     - whole sign-off, PASS
+     - +1.074 func, +6.673 shift
+     - 0
+     - +0.099 (ff)
+     -
+     - 0
+     - 605,038
+     - `s06 <s06-signoff.rst>`_
+   * - b01
+     - 69ac067 and the notch strips
+     - revision B, partial sign-off
+     - +0.712 func, +6.624 shift
+     - 0
+     - +0.093 (ff)
+     - 
+     - not run
+     - 
+     - `b01 <b01-revision-b.rst>`_

@@ -2,16 +2,16 @@ name,figure,value
 aclr_sem,bench_bin_to_write_cycles,8
 aclr_sem,bench_cycles_per_bin,1
 aclr_sem,bench_mapper_cycles_per_point,3
-aclr_sem,cell_area_um2,598766
+aclr_sem,cell_area_um2,605038
 aclr_sem,core_area_um2,8.22726e+06
 aclr_sem,die_area_um2,8.3496e+06
 aclr_sem,excepted_endpoints,6116
 aclr_sem,exceptions,14
-aclr_sem,hold_slack_ns,0.003032
+aclr_sem,hold_slack_ns,0.099401
 aclr_sem,max_delays_ns,62.5
 aclr_sem,period_ns,13.333
-aclr_sem,power_mw,93.4287
-aclr_sem,setup_slack_ns,0.635135
+aclr_sem,power_mw,97.1047
+aclr_sem,setup_slack_ns,1.07387
 aclr_sem,synth_cells,41118
-aclr_sem,timed_endpoints,50452
-aclr_sem,wire_length_um,2.66348e+06
+aclr_sem,timed_endpoints,51000
+aclr_sem,wire_length_um,2.71417e+06
