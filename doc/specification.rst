@@ -728,9 +728,10 @@ cell areas stay the same, every square millimetre taken from the outline
 is free area, and 0.675 mm\ :sup:`2` is 19% of the 3.55 mm\ :sup:`2`
 free. A tenth of the free area alone would be a 122 um strip and give
 only 44.4%. Revision B takes the larger strip, which meets 47% and cedes
-at least a tenth. The customer must confirm this reading of the
-requirements before revision B's outline is frozen. The strip's height is
-set again from the measured areas at RTL freeze, so 233 um is an estimate.
+at least a tenth. Revision B is built to this reading as a stated
+assumption, which *aclr_sem integration* gives to the chip team. The
+strip's height is set again from the measured areas at RTL freeze (229 um,
+see Outline at RTL freeze), so 233 um is only the first estimate.
 
 Revision B keeps revision A's coordinates, and only its lower edge moves.
 The cells are placed again, but the macros and the side pins must stay

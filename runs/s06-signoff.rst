@@ -47,7 +47,27 @@ The mutation check passed with four survivors (mutants 0, 13, 29 and 108;
 see run v03): mutant 0 is proved equivalent by ``make mutant-proofs``,
 13 and 108 are caught by the unit tests, and 29 cannot be reached.
 
-The project's own checks in the same run: the clock report failed
-(``clk`` 3.799 ns and 274 ps at ss against 2.5 ns and 250 ps, listed in
-signoff/pending), utilization passed at 42.1%. The clock-pin slew passes
-with 8 ps to spare, the least margin of this run.
+The project's own checks in the same run (``make signoff`` ended with
+``failed: clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock report
+     - FAIL: ``clk`` 3.799 ns and 274 ps at ss against 2.5 ns and 250 ps
+       (listed in signoff/pending)
+   * - Utilization
+     - PASS, 42.1% (36 to 48%)
+   * - Scan shift through all 16 chains
+     - PASS; the copy with chain 3 broken is caught
+   * - Four-state check of the control outputs after reset
+     - PASS, six outputs known in all 200 cycles
+   * - Equivalence of the scan-stitched netlist with the RTL
+     - PASS
+   * - Floorplan and scan targets
+     - PASS, 108 items
+
+The clock-pin slew passes with 8 ps to spare, the least margin of this
+run.
