@@ -15,3 +15,19 @@ aclr_sem,setup_slack_ns,1.07387
 aclr_sem,synth_cells,41118
 aclr_sem,timed_endpoints,51000
 aclr_sem,wire_length_um,2.71417e+06
+aclr_sem_revb,bench_bin_to_write_cycles,8
+aclr_sem_revb,bench_cycles_per_bin,1
+aclr_sem_revb,bench_mapper_cycles_per_point,3
+aclr_sem_revb,cell_area_um2,609065
+aclr_sem_revb,core_area_um2,7.56018e+06
+aclr_sem_revb,die_area_um2,7.67634e+06
+aclr_sem_revb,excepted_endpoints,6116
+aclr_sem_revb,exceptions,14
+aclr_sem_revb,hold_slack_ns,0.093125
+aclr_sem_revb,max_delays_ns,62.5
+aclr_sem_revb,period_ns,13.333
+aclr_sem_revb,power_mw,98.9154
+aclr_sem_revb,setup_slack_ns,0.712316
+aclr_sem_revb,synth_cells,41118
+aclr_sem_revb,timed_endpoints,51296
+aclr_sem_revb,wire_length_um,2.71466e+06
