@@ -225,7 +225,8 @@ its y position.
 The block's own static IR drop is 0.52% per rail in revision A (9.4 mV,
 run s06, with 5 mW for each SRAM), against the specification's 3%. The
 drops of the two levels add, so your grid may use up to 2.48% from the
-pads to the strap ends; revision B's figure is in its release run.
+pads to the strap ends. Revision B's own drop is 0.55% (10.0 mV, run
+s07), which leaves 2.45%.
 
 
 Scan
