@@ -2,8 +2,9 @@
 Runs
 ====
 
-runs/signoff.csv holds the main figures of run s06, written by the sign-off
-command's --record; the record check compares later runs with it.
+runs/signoff.csv holds the main figures of runs s06 (``aclr_sem``) and s07
+(``aclr_sem_revb``), written by the sign-off command's --record; the record
+check compares later runs with it.
 
 Each row is one run of the flow or of the sign-off checks that decided
 something. The record of each run gives the failing paths or report lines,
@@ -174,3 +175,23 @@ ideal. Area is the standard-cell area without macros.
      - not run
      - 
      - `b01 <b01-revision-b.rst>`_
+   * - s07
+     - e349943
+     - whole sign-off, revision B, OPEN
+     - +0.712 func, +6.624 shift
+     - 0
+     - +0.093 (ff)
+     -
+     - 0
+     - 609,065
+     - `s07 <s07-signoff-revb.rst>`_
+   * - r01
+     - e349943, bbe5f44
+     - release runs of both revisions
+     - as s06 and s07
+     - 0
+     - as s06 and s07
+     -
+     - 0
+     - as s06 and s07
+     - `r01 <r01-release.rst>`_
