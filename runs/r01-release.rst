@@ -64,12 +64,14 @@ Verdict::
          fail pin_order: 2 changes: flag_done (was right edge after the corner, is bottom edge after flag_limit_fail),
          flag_limit_fail (was top edge after ring_in_data[14], is bottom edge after rd_valid) [open: tool: ...]
 
+   PASS  drc          3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL aclr_sem_revb (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+
 The release bar admits no open item, so the frozen check's tool row of
 signoff/pending, which the whole run s07 reported as open, fails here.
-The run had passed 27 checks and was still in DRC when the project landed,
-which ended it, so it printed no verdict line. With ``frozen`` failed it
-cannot end in ``SIGNOFF PASS``: the release of revision B is not signed
-off. DRC passed on the same layout in run s07.
+Every other check passed, DRC, LVS and the record of s07 among them. The
+release of revision B is not signed off.
 
 The project's own checks:
 
@@ -106,5 +108,4 @@ Open
   reads them as moved, while the project's pin comparison shows them
   unchanged (tool row in signoff/pending).
 - The plan's clock-tree targets are missed in both revisions (run c02).
-- Revision B's release run was ended in DRC by the landing and printed no
-  verdict line.
+- Revision B's release run ends ``SIGNOFF FAIL`` on that one check.
