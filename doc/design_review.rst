@@ -370,6 +370,99 @@ the documents changed.
      - gap
      - Every path between ``clk`` and ``ring_clk`` is bounded to 10 ns
        without clock latency, less than one ``clk`` period, and hold is
-       removed between them. The resets are bounded to 6 ns from their
-       pins.
+       removed between them. The reset pins are bounded to 12.9 ns (one
+       ``clk`` period less its setup uncertainty) up to their reset
+       synchronizers, as the functional constraints apply it; an earlier
+       text gave 6 ns, which no constraint applied.
      - placement timing
+
+
+Review of the reset crossings (release 1.1)
+===========================================
+
+Release 1.1 changes how the two domains' resets reach the crossing FIFOs
+(see *aclr_sem specification*, section Clocks, resets and modes). The
+change was reviewed like the plan: a reader with no part in it worked from
+the requirements, the reset sections of the specification and interface
+and the proposed change, and simulated each case against the RTL with
+synchronizer models that resolve a changing input either way. R1 and R2
+are the faults of release 1.0 that the change removes, R3 to R6 are the
+review's findings, and R7 lists the cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Release 1.0: ``rst_n`` falls within the setup window of the
+       ``ring_clk`` edge that starts a response. The asynchronous clear of
+       the ring side's read pointer changes the head entry while the edge
+       samples it, and the response carries a stale word with no error
+       flag.
+     - high
+     - Each FIFO side is reset only by its own domain, and held by flops of
+       its own domain: a four-phase handshake for a ``clk`` reset, a
+       synchronized level for a ring reset, and Gray pointer
+       synchronizers of three flops.
+     - ring reset test (fails on 1.0)
+   * - R2
+     - Release 1.0: ``ring_rst_n`` falls within the setup window of the
+       ``clk`` edge on which the register unit takes a request. The
+       asynchronous clear of the ``clk`` side's read pointer lets it load
+       a mixture of two entries and carry out a corrupted write.
+     - high
+     - As R1.
+     - ring reset test (fails on 1.0)
+   * - R3
+     - The ring side's hold was first a flop behind ``link_up``, so it
+       stayed high for one ``ring_clk`` cycle after the ring side let go. A
+       ``clk`` reset in that cycle took it as the acknowledge of the new
+       reset, and with ``ring_clk`` at 55 ns or ``clk`` at 9 ns the
+       pointers of the two sides then disagreed and a read returned 0
+       without an error flag. At 75 and 25 MHz one ``clk`` period was left.
+     - medium
+     - The ``clk`` side samples the inverse of ``link_up`` itself, through
+       a synchronizer that its own reset clears. Every case then passed at
+       ``ring_clk`` of 55, 60 and 80 ns and at ``clk`` down to 3 ns.
+     - review simulation; ring reset test at the nominal clocks
+   * - R4
+     - A write waiting in the request FIFO when ``ring_rst_n`` falls is
+       still carried out if the ``clk`` side takes it within the three
+       ``clk`` edges before it sees the ring reset. The documents promised
+       that such writes are lost.
+     - medium
+     - The documents now say so. Losing them would need the asynchronous
+       clear across the domains that the change removes.
+     - ring reset test
+   * - R5
+     - With ``scan_mode`` high and ``scan_en`` low, a reset pulse and ring
+       traffic can leave a response in the response FIFO after its read
+       was answered with an error, and the next read returns it with no
+       error flag. Release 1.0 behaves the same way.
+     - low
+     - No change. Scan mode is not a functional mode; the specification
+       says that the ring stop carries no register traffic then.
+     - none
+   * - R6
+     - The documents still described release 1.0, and gave 6 ns for the
+       reset pins where the constraints apply 12.9 ns.
+     - low
+     - Specification, interface and T20 corrected.
+     - none
+   * - R7
+     - Held: each reset alone at every phase of the other clock, pulses from
+       0.3 ns to 1 us, in mid-packet and during a response insertion, with
+       the request FIFO full and with responses waiting, a response taken
+       on the edge where ``link_up`` falls, overlapping resets in either
+       order, a second reset at every phase of the first one's handshake,
+       metastability on every synchronizer, clocks within 1.5% of nominal,
+       scan shift, and the interface's promises on the first access after
+       each reset. Two-flop pointer synchronizers fail these cases.
+     - none
+     - none
+     - ring reset test, bench runs reset_clk and reset_ring

@@ -438,9 +438,9 @@ Crossing to the ``clk`` domain
 
 Requests cross to the ``clk`` domain through a four-entry asynchronous
 FIFO (write flag, address, data), and responses come back through an
-eight-entry one (data, error flag). Both are emptied while either domain
-is in reset, as set out in *aclr_sem specification*, section Clocks,
-resets and modes.
+eight-entry one (data, error flag). Each FIFO side is reset only by its
+own domain, and both FIFOs are empty when either domain leaves reset, as
+set out in *aclr_sem specification*, section Clocks, resets and modes.
 
 The stop keeps the headers of up to eight unanswered reads, and the
 response FIFO has one entry for each, so the register side never waits to
@@ -758,6 +758,17 @@ effect of each is given in *aclr_sem specification*, section Clocks,
 resets and modes. No port accepts a transfer while the logic behind it is
 in reset.
 
+No register of one domain takes the other domain's reset. The ring stop
+takes a response from its FIFO on the ``ring_clk`` edge that sends the
+header, and the register unit takes a request on the ``clk`` edge where it
+is idle and the request FIFO is not empty. A reset of the other domain can
+change neither FIFO side between those edges, so a reset edge at any phase
+leaves each response and request either taken whole or not taken. In
+release 1.0 the other domain's reset cleared these FIFO sides
+asynchronously, and an edge within the setup window of those clock edges
+could send a stale word without an error flag or carry out a corrupted
+write.
+
 The ring stop sees a ``clk`` reset at most three rising ``ring_clk``
 edges after ``rst_n`` falls. A response whose header leaves the stop
 before then may carry data, and a response that has started always
@@ -767,10 +778,13 @@ the reset gets an error response, in the order of the reads.
 The ``clk`` domain leaves reset at the second rising ``clk`` edge after
 ``rst_n`` rises. It is then idle with ``lo_req`` and ``rd_valid`` low, and
 it does not raise ``lo_req`` before a new START. The ring stop sees the end
-of the ``clk`` reset through its synchronizer. A request whose header beat
-is sampled at the fifth rising ``ring_clk`` edge after ``rst_n`` rises, or
-later, is served normally. A request sampled earlier may be served
-normally or treated as arriving during reset.
+of the ``clk`` reset through its reset handshake. A request whose header
+beat is sampled at the fifth rising ``ring_clk`` edge after ``rst_n`` rises
+and at the seventh after it fell, or later, is served normally. A request
+sampled earlier may be served normally or treated as arriving during
+reset. Release 1.0 served from the fifth edge after the rise alone; the
+handshake needs the longer time only after pulses shorter than about three
+``ring_clk`` periods.
 
 The stop leaves reset at the second rising ``ring_clk`` edge after
 ``ring_rst_n`` rises. If ``ring_rst_n`` rises away from a ``ring_clk``
@@ -822,7 +836,9 @@ or resource.
        Registers are cleared by the reset either way, so only a COEFF word
        can show the difference, and either outcome is correct.
    * - Reads and writes in flight when ``ring_rst_n`` is asserted
-     - Lost, with no response. The ``clk`` domain keeps running.
+     - Lost, with no response, except that a write which the ``clk``
+       domain takes within three ``clk`` edges of the reset is carried
+       out. The ``clk`` domain keeps running.
    * - Ring packet arriving during a response insertion
      - Another stop's beats are held in the bypass FIFO and sent in order
        after the response. A request to this stop is taken off directly.

@@ -66,20 +66,76 @@ domain, so the logic leaves reset on the second rising clock edge after the
 pin rises. In scan mode the synchronizer is bypassed and the pin drives the
 flops directly.
 
-Each domain's reset is also asserted asynchronously into both sides of both
-crossing FIFOs. ``rst_n`` reaches the ring side through a second reset
-synchronizer on ``ring_clk``, which is the ring side's view of the ``clk``
-domain, and ``ring_rst_n`` reaches the ``clk`` side in the same way on
-``clk``. Each side releases through its own two-flop synchronizer. A reset
-pulse of any width therefore empties both FIFOs, and the ring side sees a
-``clk`` reset for at least two ``ring_clk`` cycles, so the two sides of a
-FIFO never keep pointers that disagree.
+Neither domain's reset reaches the other domain's flops in the functional
+mode. Each side of a crossing FIFO is reset by its own domain's reset and
+held in reset by flops of its own domain, so its pointers and outputs
+change only on its own clock edges or at its own reset.
+
+A ``clk`` reset clears ``clk_done``. The ring side synchronizes it with two
+flops into ``link_up`` and holds its sides of both FIFOs in reset while
+``link_up`` is low. The ``clk`` side synchronizes the inverse of
+``link_up`` back with two flops, sets ``clk_done`` once it sees the ring
+side holding, and keeps its own FIFO sides in reset (``clk_hold``) until it
+then sees the ring side release them. This four-phase handshake catches a
+reset pulse of any width. Its synchronizer on ``clk`` is cleared by the
+``clk`` reset and samples ``link_up`` itself, so a hold that the ``clk``
+side sees after a reset is one that the ring side still applies.
+
+A ``ring_clk`` reset reaches the ``clk`` side only as data of a two-flop
+synchronizer, which holds the ``clk`` sides of both FIFOs in reset while it
+reads the ring domain in reset. The ring domain stays in reset until the
+second ``ring_clk`` edge after its pin rises, so the ``clk`` side always
+sees the reset, and it clears its FIFO sides within three ``clk`` edges
+(40 ns). The ring side's pointer synchronizers take their first sample
+after the reset at the third ``ring_clk`` edge after the pin rises, over
+80 ns after it fell. This direction therefore needs three ``clk`` periods
+to be shorter than two ``ring_clk`` periods, which holds with a margin of
+40 ns at 75 and 25 MHz.
+
+The Gray pointers cross through three flops, one more than the handshake,
+so a FIFO side is held in reset no later than it can see a pointer that
+the other domain's reset has cleared. A pointer that jumps back to zero is
+not a Gray step, and with two flops a side could read entries that were
+never written.
+
+In scan mode both pins reset both FIFO sides directly, so that the resets
+are controlled from the pins while the chains shift. The ring stop carries
+no register traffic in scan mode: after a reset pulse there, a read can be
+answered with a response left over from an earlier read.
+
+Release 1.0 asserted each domain's reset asynchronously into both sides of
+both FIFOs, through a reset synchronizer of the other clock
+(``u_clk_reset_at_ring``, ``u_ring_reset_at_clk``). The ``clk`` reset thus
+cleared the ring side's read pointer of the response FIFO (``rd_count``,
+``rd_gray``) and its synchronized write pointer between ``ring_clk``
+edges. A response is taken from that FIFO on the ``ring_clk`` edge where
+``reply_start`` is high: that edge loads ``reply_data`` from the head
+entry, sends the header with its error flag, and advances ``reply_beat``
+and ``pending_head``. If ``rst_n`` fell within the setup window of that
+edge, the head entry and ``rsp_empty`` changed while the edge sampled them,
+so the response could carry a mixture of the old head entry and entry 0,
+with no error flag, and the flops could disagree on whether the response
+had started. The ring reset cleared the ``clk`` side of the request FIFO in
+the same way. The register unit takes a request on the ``clk`` edge where
+it is idle and ``req_valid`` is high, loading the address, data and write
+flag from the head entry. A ring reset within the setup window of that edge
+could leave a mixture of the head entry and entry 0 behind, so the ``clk``
+domain could carry out a write with a corrupted address or data. Release
+1.1 removes both hazards.
 
 Every path between ``clk`` and ``ring_clk`` is bounded by
 ``set_max_delay -ignore_clock_latency`` of 10 ns. That is less than one
 ``clk`` period, so the bits of a Gray pointer arrive in the same
 synchronizer cycle. Hold is not checked between the two unrelated clocks.
-In the functional mode the resets are bounded to 6 ns from their pins.
+In the functional mode the constraints bound each reset pin to 12.9 ns,
+one ``clk`` period less its setup uncertainty, from the pin to the two
+flops of its reset synchronizer and the scan bypass multiplexer, which are
+all that it reaches in that mode. The bound keeps the buffering of an
+asynchronous input within one clock period. From the synchronizer's second
+flop to every flop of its domain the reset is timed as a recovery and
+removal check of that domain's clock, which also keeps its distribution
+within a clock period. Earlier versions of this document gave 6 ns, which
+no constraint applied.
 
 Either reset can be asserted while the other domain runs.
 
@@ -102,13 +158,15 @@ Either reset can be asserted while the other domain runs.
      - The ring outputs go idle, both crossing FIFOs are emptied and packet
        framing is lost until the next header beat.
      - The ``clk`` domain finishes its sweep and keeps its configuration
-       and results. Writes still waiting in the request FIFO are lost.
+       and results. A write waiting in the request FIFO is carried out if
+       the ``clk`` domain takes it within three ``clk`` edges of the reset,
+       and is lost otherwise.
 
 No port accepts a transfer while the logic behind it is in reset. Samples
 on ``iq_*`` are ignored, ``lo_req`` and ``rd_valid`` stay low, and ring
-beats are ignored while ``ring_rst_n`` is low. Both crossing FIFOs stay
-empty while either domain is in reset, so the first accesses after a reset
-work normally.
+beats are ignored while ``ring_rst_n`` is low. Both crossing FIFOs are
+empty when a domain leaves reset, so the first accesses after a reset work
+normally.
 
 
 Units and pipeline
