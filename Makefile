@@ -215,3 +215,6 @@ power-sources: $(FINAL)/$(TOP).gds scripts/power_sources.py
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(STAMPS) $(VIEWS) $(FINAL)
+
+# Release 1.1's ECO
+include eco/ring_reset/eco.mk

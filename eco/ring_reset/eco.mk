@@ -1,0 +1,155 @@
+# Release 1.1: the ring stop's reset crossings, as an ECO on both revisions' release 1.0 layouts
+
+ECO_DIR := eco/ring_reset
+ECO_BUILD ?= build/eco/ring_reset
+ECO_RTL := $(ECO_BUILD)/rtl
+ECO_RTL_FILES := $(addprefix $(ECO_RTL)/,$(notdir $(RTL_FILES)))
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_RELEASE_A := build/flow
+ECO_RELEASE_B := build/flow_b
+ECO_RELEASE_NETLIST := $(ECO_RELEASE_A)/results/1_synth.v
+ECO_SIGNOFF_ARGS ?=
+
+.PHONY: eco eco-rtl eco-synth eco-plan eco-a eco-b eco-test eco-signoff eco-checks-a eco-checks-b
+
+eco: eco-a eco-b
+
+# Patched copy of the sources
+eco-rtl: $(ECO_RTL_FILES)
+$(ECO_STAMPS)/rtl.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(ECO_DIR)/rtl.patch)
+$(ECO_RTL_FILES) &: $(ECO_STAMPS)/rtl.sum
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp $(RTL_FILES) $(ECO_RTL)/
+	patch --no-backup-if-mismatch -s -p1 -d $(ECO_RTL) < $(ECO_DIR)/rtl.patch
+	touch $(ECO_RTL_FILES)
+
+# Synthesis of the patched copy, as release 1.0 was synthesized
+ECO_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(ECO_SYNTH)/1_synth.v SYNTH_REPORTS=$(ECO_SYNTH)/reports \
+  SYNTH_STAGES=$(ECO_SYNTH)/1_synth.stages SYNTH_SYNCHRONIZERS=$(ECO_SYNTH)/1_synth.synchronizers.txt \
+  THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+  SYNTH_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
+  SYNTH_DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0" \
+  SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC)
+
+eco-synth: $(ECO_SYNTH)/1_synth.v
+$(ECO_STAMPS)/synth.sum: $(ECO_RTL_FILES) $(SRAM_LIBS) $(SRAM_LEFS) FORCE
+	$(call content_sum,$(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(SLOW_LIB) $(SRAM_LIBS),$(SYNTH_VERSION); echo effort $(SYNTH_EFFORT))
+$(ECO_SYNTH)/1_synth.v $(ECO_SYNTH)/1_synth.synchronizers.txt &: $(ECO_STAMPS)/synth.sum
+	@mkdir -p $(ECO_SYNTH)/reports
+	$(call run_stage,eco_synth,$(ECO_SYNTH_ENV) $(SYNTH_COMMAND))
+
+# Release 1.0's layouts: revision A's by the rules of this make, revision B's by a make of its own
+$(ECO_RELEASE_B)/final/$(TOP).odb: $(ECO_RELEASE_A)/final/$(TOP).odb
+	$(MAKE) REVISION=B final
+
+# The cells that the release layout lacks, found by simulating both netlists
+eco-plan: $(ECO_BUILD)/plan.tcl
+$(ECO_BUILD)/plan.tcl $(ECO_BUILD)/plan.txt &: $(ECO_RELEASE_NETLIST) $(ECO_SYNTH)/1_synth.v scripts/eco_netlist_diff.py
+	python3 scripts/eco_netlist_diff.py $(ECO_RELEASE_NETLIST) $(ECO_SYNTH)/1_synth.v --liberty $(SLOW_LIB) \
+	  --unit u_ring. --plan $(ECO_BUILD)/plan.tcl --summary $(ECO_BUILD)/plan.txt
+
+# The ECO on one revision's routed layout: the edit at the slow corner, hold at the fast one, slew and setup at
+# the slow one again, then the final views, GDS and picture as the release made them
+ECO_TCL := $(ECO_DIR)/common.tcl flow/eco.tcl $(FLOW_COMMON)
+
+define eco_layout
+ECO_$(2)_BUILD := $(ECO_BUILD)/$(1)
+ECO_$(2)_ENV = FLOW_RESULTS=$(ECO_BUILD)/$(1)/results FLOW_REPORTS=$(ECO_BUILD)/$(1)/reports \
+  FLOW_VIEWS=$(ECO_BUILD)/$(1)/views FLOW_FINAL=$(ECO_BUILD)/$(1)/final THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK) \
+  FLOW_REVISION=$(2) FLOW_REVISION_A_NETLIST=$(ECO_RELEASE_A)/final/$(TOP).v FLOW_REVISION_A_DEF=$(ECO_RELEASE_A)/final/$(TOP).def
+
+$(ECO_STAMPS)/$(1)_edit.sum: $(3)/final/$(TOP).odb $(ECO_BUILD)/plan.tcl FORCE
+	$$(call content_sum,$(3)/final/$(TOP).odb $(3)/results/7_scan_chains.txt $(ECO_BUILD)/plan.tcl $(ECO_DIR)/edit.tcl $(ECO_TCL),$(LAYOUT_VERSION))
+$(ECO_BUILD)/$(1)/results/e1_edit.odb: $(ECO_STAMPS)/$(1)_edit.sum
+	@mkdir -p $(ECO_BUILD)/$(1)/results $(ECO_BUILD)/$(1)/reports $(ECO_BUILD)/$(1)/views
+	cp $(ECO_SYNTH)/1_synth.synchronizers.txt $(ECO_BUILD)/$(1)/results/1_synth.synchronizers.txt
+	cp $(3)/views/*.lib $(3)/views/*.lef $(ECO_BUILD)/$(1)/views/
+	$$(call run_stage,eco_$(1)_e1_edit,$$(ECO_$(2)_ENV) ECO_START=$(3)/final/$(TOP).odb ECO_PLAN=$(ECO_BUILD)/plan.tcl \
+	  ECO_CHAINS=$(3)/results/7_scan_chains.txt $(LAYOUT_COMMAND) $(ECO_DIR)/edit.tcl)
+
+$(ECO_STAMPS)/$(1)_hold.sum: $(ECO_BUILD)/$(1)/results/e1_edit.odb FORCE
+	$$(call content_sum,$(ECO_BUILD)/$(1)/results/e1_edit.odb $(ECO_BUILD)/$(1)/results/e1_edit.touched.txt $(ECO_DIR)/repair.tcl $(ECO_TCL) $(FAST_LIB),$(LAYOUT_VERSION))
+$(ECO_BUILD)/$(1)/results/e2_hold.odb: $(ECO_STAMPS)/$(1)_hold.sum
+	$$(call run_stage,eco_$(1)_e2_hold,$$(ECO_$(2)_ENV) ECO_STAGE_IN=e1_edit ECO_STAGE=e2_hold ECO_CORNER=fast \
+	  $(LAYOUT_COMMAND) $(ECO_DIR)/repair.tcl)
+
+$(ECO_STAMPS)/$(1)_slew.sum: $(ECO_BUILD)/$(1)/results/e2_hold.odb FORCE
+	$$(call content_sum,$(ECO_BUILD)/$(1)/results/e2_hold.odb $(ECO_BUILD)/$(1)/results/e2_hold.touched.txt $(ECO_DIR)/repair.tcl $(ECO_TCL),$(LAYOUT_VERSION))
+$(ECO_BUILD)/$(1)/results/13_eco_slew.odb: $(ECO_STAMPS)/$(1)_slew.sum
+	$$(call run_stage,eco_$(1)_e3_slew,$$(ECO_$(2)_ENV) ECO_STAGE_IN=e2_hold ECO_STAGE=13_eco_slew ECO_CORNER=slow \
+	  $(LAYOUT_COMMAND) $(ECO_DIR)/repair.tcl)
+
+$(ECO_STAMPS)/$(1)_final.sum: $(ECO_BUILD)/$(1)/results/13_eco_slew.odb FORCE
+	$$(call content_sum,$(ECO_BUILD)/$(1)/results/13_eco_slew.odb flow/final.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+$(ECO_BUILD)/$(1)/final/$(TOP).def $(ECO_BUILD)/$(1)/final/$(TOP).odb $(ECO_BUILD)/$(1)/final/$(TOP).v &: $(ECO_STAMPS)/$(1)_final.sum
+	$$(call run_stage,eco_$(1)_final,$$(ECO_$(2)_ENV) $(LAYOUT_COMMAND) flow/final.tcl)
+
+$(ECO_BUILD)/$(1)/final/$(TOP).gds: $(ECO_BUILD)/$(1)/final/$(TOP).def flow/def2gds.py
+	$$(call run_stage,eco_$(1)_gds,GDS_DEF=$(ECO_BUILD)/$(1)/final/$(TOP).def GDS_OUT=$$@ \
+	  GDS_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach master,$(SRAM_MASTERS),$(ECO_BUILD)/$(1)/views/$(master).lef)" \
+	  GDS_CELLS="$$(KIT_GDS)" GDS_LAYER_MAP=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map python3 flow/def2gds.py)
+
+$(ECO_BUILD)/$(1)/images/$(TOP).png: $(ECO_BUILD)/$(1)/final/$(TOP).def flow/image.tcl
+	@mkdir -p $$(dir $$@)
+	FLOW_VIEWS=$(ECO_BUILD)/$(1)/views IMAGE_DEF=$(ECO_BUILD)/$(1)/final/$(TOP).def IMAGE_PNG=$$@ IMAGE_RESOLUTION=3.0 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(ECO_BUILD)/$(1)/image.log 2>&1
+
+eco-$(1): $(ECO_BUILD)/$(1)/final/$(TOP).gds $(ECO_BUILD)/$(1)/images/$(TOP).png
+endef
+# Left out where the release's own rules are pointed at an ECO folder, which the own checks do
+ifeq ($(filter $(ECO_BUILD)/%,$(BUILD)),)
+$(eval $(call eco_layout,a,A,$(ECO_RELEASE_A)))
+$(eval $(call eco_layout,b,B,$(ECO_RELEASE_B)))
+endif
+
+# The reset-crossing test: it must fail on release 1.0's sources and pass on the patched ones
+eco-test: $(ECO_RTL_FILES)
+	@if bash $(ECO_DIR)/tests/run.sh rtl $(ECO_BUILD)/test_release > $(ECO_BUILD)/test_release.log 2>&1; then \
+	  tail -5 $(ECO_BUILD)/test_release.log; echo "eco-test: the test passes on release 1.0, which has the fault" >&2; exit 1; \
+	fi
+	@tail -3 $(ECO_BUILD)/test_release.log
+	@echo "eco-test: fails on release 1.0, as it must"
+	bash $(ECO_DIR)/tests/run.sh $(ECO_RTL) $(ECO_BUILD)/test_patch | tee $(ECO_BUILD)/test_patch.log | tail -5
+	@echo "eco-test: passes on the patched sources"
+
+# Own checks of one ECO layout, by the release's own rules pointed at the ECO's folder; -o keeps make from
+# rebuilding the ECO's files with the release flow's rules
+eco_own_make = $(MAKE) REVISION=$(2) BUILD=$(ECO_BUILD)/$(1) $(3) \
+  -o $(ECO_BUILD)/$(1)/final/$(TOP).def -o $(ECO_BUILD)/$(1)/final/$(TOP).v -o $(ECO_BUILD)/$(1)/final/$(TOP).odb \
+  -o $(ECO_BUILD)/$(1)/final/$(TOP).gds -o $(ECO_BUILD)/$(1)/results/8_detail_place.odb
+
+ECO_OWN_CHECKS_A := clock-report utilization scan-sim xcheck check-floorplan views-check
+ECO_OWN_CHECKS_B := clock-report utilization scan-sim xcheck check-floorplan views-check compare-pins compare-pins-test
+
+eco-checks-a: eco-a
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS_A); do \
+	  $(call eco_own_make,a,A,) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks-a: failed:$$failed" >&2; exit 1; fi; \
+	echo "eco-checks-a: all passed"
+
+eco-checks-b: eco-b eco-a
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS_B); do \
+	  $(call eco_own_make,b,B,REVISION_A_BUILD=$(ECO_BUILD)/a) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks-b: failed:$$failed" >&2; exit 1; fi; \
+	echo "eco-checks-b: all passed"
+
+# Both ECO layouts from a clean build, the sign-off of each and the own checks; every check runs, and any failure
+# fails the target at the end
+eco-signoff:
+	rm -rf $(ECO_BUILD)
+	$(MAKE) eco THREADS=$(THREADS)
+	@failed=""; \
+	$(MAKE) eco-test || failed="$$failed eco-test"; \
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco_a -j $(THREADS) $(ECO_SIGNOFF_ARGS) || failed="$$failed sign-off-a"; \
+	signoff run signoff/$(TOP)_revb_eco.toml --out build/signoff/eco_b -j $(THREADS) $(ECO_SIGNOFF_ARGS) || failed="$$failed sign-off-b"; \
+	$(MAKE) eco-checks-a || failed="$$failed checks-a"; \
+	$(MAKE) eco-checks-b || failed="$$failed checks-b"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make eco-signoff: all passed"
