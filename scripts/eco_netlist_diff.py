@@ -147,8 +147,23 @@ def simulate(netlist, functions):
     return value
 
 
+def tcl_quote(item):
+    """One element of a Tcl list, braced where list parsing would change it."""
+    if not item or re.search(r'[\s\\\[\]{}$";]', item):
+        return "{%s}" % item
+    return item
+
+
 def tcl_list(items):
-    return "{" + " ".join("{%s}" % item if " " in item or not item else item for item in items) + "}"
+    return "{" + " ".join(tcl_quote(item) for item in items) + "}"
+
+
+def tcl_target(target):
+    """A plan's source as a Tcl list: kind, then names and pins, or a list of candidates."""
+    kind, _, rest = target.partition(" ")
+    if kind in ("peer", "any"):
+        return "%s %s" % (kind, rest)
+    return " ".join([kind] + [tcl_quote(part) for part in rest.split()])
 
 
 def main():
@@ -201,7 +216,7 @@ def main():
                 return None
             def rank(name):
                 driver = old.drivers.get(name)
-                return (0 if driver and driver[0].startswith(unit) else 1, name)
+                return (0 if driver and driver[0].startswith(unit) else 1 if driver else 2, name)
             return sorted(candidates, key=rank)
 
         def origin(found):
@@ -209,7 +224,7 @@ def main():
             driver = old.drivers.get(found[0])
             if driver is None:
                 return "port " + layout_name(found[0])
-            if len(found) > 1 and not driver[0].startswith(unit):
+            if not driver[0].startswith(unit):
                 return "any " + tcl_list("%s/%s" % (layout_name(old.drivers[n][0]), old.drivers[n][1])
                                          for n in found if n in old.drivers)
             return "cell %s %s" % (layout_name(driver[0]), driver[1])
@@ -361,9 +376,10 @@ def main():
     with open(args.plan, "w") as plan:
         plan.write("# Written by scripts/eco_netlist_diff.py from %s and %s\n" % (args.old, args.new))
         plan.write("set eco_remove %s\n" % tcl_list(layout_name(c) for c in registers_removed))
-        plan.write("set eco_add %s\n" % tcl_list("%s %s" % (renamed.get(layout_name(c), layout_name(c)), masters[c])
-                                                 for c in added))
-        plan.write("set eco_connect %s\n" % tcl_list("%s %s {%s}" % c for c in connections))
+        plan.write("set eco_add {%s}\n" % " ".join(
+            "{%s %s}" % (tcl_quote(renamed.get(layout_name(c), layout_name(c))), masters[c]) for c in added))
+        plan.write("set eco_connect {%s}\n" % " ".join(
+            "{%s %s {%s}}" % (tcl_quote(i), p, tcl_target(t)) for i, p, t in connections))
 
     registers_added = [c for c in added if c in new.cells and new.is_register(c)]
     with open(args.summary, "w") as summary:

@@ -299,8 +299,42 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-# The net of the nearest of several released pins, given as INSTANCE/PIN
-proc nearest_net {inst candidates} {
+# Nets that carry the same signal as a net through the release's buffers
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set at 0} {$at < [llength $copies]} {incr at} {
+    foreach iterm [[lindex $copies $at] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$cell getMaster] getName]]} continue
+      set output [$cell findITerm X]
+      if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL" && [$output getNet] ne ""} {
+        lappend copies [$output getNet]
+      }
+    }
+  }
+  return $copies
+}
+
+# The copy of a port's net, behind the release's buffers, whose driver is nearest; the port's own net last
+proc nearest_copy {inst root} {
+  set best $root
+  set best_distance 1e30
+  foreach net [lrange [buffered_copies $root] 1 end] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set d [distance $inst [$iterm getInst]]
+      if {$d < $best_distance} {
+        set best $net
+        set best_distance $d
+      }
+    }
+  }
+  return $best
+}
+
+# The net of the nearest of several released pins, given as INSTANCE/PIN, or of the buffers behind them
+proc nearest_net {inst candidates {buffered 0}} {
   set best ""
   set best_distance 1e30
   foreach candidate $candidates {
@@ -310,10 +344,19 @@ proc nearest_net {inst candidates} {
       puts "eco: $candidate is not in the layout, which buffered or resized it"
       continue
     }
-    set d [distance $inst $other]
-    if {$d < $best_distance} {
-      set best [[$other findITerm [string range $candidate [expr {$at + 1}] end]] getNet]
-      set best_distance $d
+    set nets [list [[$other findITerm [string range $candidate [expr {$at + 1}] end]] getNet]]
+    if {$buffered} {
+      set nets [buffered_copies [lindex $nets 0]]
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set d [distance $inst [$iterm getInst]]
+        if {$d < $best_distance} {
+          set best $net
+          set best_distance $d
+        }
+      }
     }
   }
   if {$best eq "" || $best eq "NULL"} {

@@ -140,16 +140,23 @@ eco-checks-b: eco-b eco-a
 	if [ -n "$$failed" ]; then echo "eco-checks-b: failed:$$failed" >&2; exit 1; fi; \
 	echo "eco-checks-b: all passed"
 
-# Both ECO layouts from a clean build, the sign-off of each and the own checks; every check runs, and any failure
-# fails the target at the end
+# Both ECO layouts from a clean build, the sign-off of each, side by side at half the threads each, and the own
+# checks meanwhile; every check runs, and any failure fails the target at the end
+ECO_SIGNOFF_JOBS ?= 4
 eco-signoff:
-	rm -rf $(ECO_BUILD)
+	rm -rf $(ECO_BUILD) build/signoff/eco_a build/signoff/eco_b
 	$(MAKE) eco THREADS=$(THREADS)
+	@mkdir -p build/signoff
 	@failed=""; \
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco_a -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) \
+	  > build/signoff/eco_a.log 2>&1 & a=$$!; \
+	signoff run signoff/$(TOP)_revb_eco.toml --out build/signoff/eco_b -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) \
+	  > build/signoff/eco_b.log 2>&1 & b=$$!; \
 	$(MAKE) eco-test || failed="$$failed eco-test"; \
-	signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco_a -j $(THREADS) $(ECO_SIGNOFF_ARGS) || failed="$$failed sign-off-a"; \
-	signoff run signoff/$(TOP)_revb_eco.toml --out build/signoff/eco_b -j $(THREADS) $(ECO_SIGNOFF_ARGS) || failed="$$failed sign-off-b"; \
-	$(MAKE) eco-checks-a || failed="$$failed checks-a"; \
-	$(MAKE) eco-checks-b || failed="$$failed checks-b"; \
+	$(MAKE) eco-checks-a THREADS=2 || failed="$$failed checks-a"; \
+	$(MAKE) eco-checks-b THREADS=2 || failed="$$failed checks-b"; \
+	wait $$a || failed="$$failed sign-off-a"; \
+	wait $$b || failed="$$failed sign-off-b"; \
+	tail -n 1 build/signoff/eco_a.log build/signoff/eco_b.log; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make eco-signoff: all passed"

@@ -56,8 +56,8 @@ foreach entry $eco_connect {
   lassign $entry name pin target
   set inst [find_instance $name]
   set kind [lindex $target 0]
-  if {$kind in {peer any}} {
-    lappend deferred [list $inst $pin [lindex $target 1]]
+  if {$kind in {peer any port}} {
+    lappend deferred [list $inst $pin $kind [lindex $target 1]]
     continue
   }
   set net [resolve_net $target]
@@ -81,8 +81,12 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Clocks, resets and scan enables from the nearest released cell that has the same one
 foreach entry $deferred {
-  lassign $entry inst pin candidates
-  set net [nearest_net $inst $candidates]
+  lassign $entry inst pin kind candidates
+  if {$kind eq "port"} {
+    set net [nearest_copy $inst [[$block findBTerm $candidates] getNet]]
+  } else {
+    set net [nearest_net $inst $candidates [expr {$kind eq "any"}]]
+  }
   reconnect $inst $pin $net
   dict set touched [$net getName] 1
 }
