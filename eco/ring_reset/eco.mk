@@ -11,12 +11,12 @@ ECO_RELEASE_B := build/flow_b
 ECO_RELEASE_NETLIST := $(ECO_RELEASE_A)/results/1_synth.v
 ECO_SIGNOFF_ARGS ?=
 
-.PHONY: eco eco-rtl eco-synth eco-plan eco-a eco-b eco-test eco-signoff eco-checks-a eco-checks-b
+.PHONY: eco-ring eco-ring-rtl eco-ring-synth eco-ring-plan eco-ring-a eco-ring-b eco-ring-test eco-ring-signoff eco-ring-checks-a eco-ring-checks-b
 
-eco: eco-a eco-b
+eco-ring: eco-ring-a eco-ring-b
 
 # Patched copy of the sources
-eco-rtl: $(ECO_RTL_FILES)
+eco-ring-rtl: $(ECO_RTL_FILES)
 $(ECO_STAMPS)/rtl.sum: FORCE
 	$(call content_sum,$(RTL_FILES) $(ECO_DIR)/rtl.patch)
 $(ECO_RTL_FILES) &: $(ECO_STAMPS)/rtl.sum
@@ -34,7 +34,7 @@ ECO_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(ECO_SYNTH)/1_synth.v SYNTH_REPORTS=
   SYNTH_DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0" \
   SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC)
 
-eco-synth: $(ECO_SYNTH)/1_synth.v
+eco-ring-synth: $(ECO_SYNTH)/1_synth.v
 $(ECO_STAMPS)/synth.sum: $(ECO_RTL_FILES) $(SRAM_LIBS) $(SRAM_LEFS) FORCE
 	$(call content_sum,$(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(SLOW_LIB) $(SRAM_LIBS),$(SYNTH_VERSION); echo effort $(SYNTH_EFFORT))
 $(ECO_SYNTH)/1_synth.v $(ECO_SYNTH)/1_synth.synchronizers.txt &: $(ECO_STAMPS)/synth.sum
@@ -46,7 +46,7 @@ $(ECO_RELEASE_B)/final/$(TOP).odb: $(ECO_RELEASE_A)/final/$(TOP).odb
 	$(MAKE) REVISION=B final
 
 # The cells that the release layout lacks, found by simulating both netlists
-eco-plan: $(ECO_BUILD)/plan.tcl
+eco-ring-plan: $(ECO_BUILD)/plan.tcl
 $(ECO_BUILD)/plan.tcl $(ECO_BUILD)/plan.txt &: $(ECO_RELEASE_NETLIST) $(ECO_SYNTH)/1_synth.v scripts/eco_netlist_diff.py
 	python3 scripts/eco_netlist_diff.py $(ECO_RELEASE_NETLIST) $(ECO_SYNTH)/1_synth.v --liberty $(SLOW_LIB) \
 	  --unit u_ring. --plan $(ECO_BUILD)/plan.tcl --summary $(ECO_BUILD)/plan.txt
@@ -97,7 +97,7 @@ $(ECO_BUILD)/$(1)/images/$(TOP).png: $(ECO_BUILD)/$(1)/final/$(TOP).def flow/ima
 	FLOW_VIEWS=$(ECO_BUILD)/$(1)/views IMAGE_DEF=$(ECO_BUILD)/$(1)/final/$(TOP).def IMAGE_PNG=$$@ IMAGE_RESOLUTION=3.0 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(ECO_BUILD)/$(1)/image.log 2>&1
 
-eco-$(1): $(ECO_BUILD)/$(1)/final/$(TOP).gds $(ECO_BUILD)/$(1)/images/$(TOP).png
+eco-ring-$(1): $(ECO_BUILD)/$(1)/final/$(TOP).gds $(ECO_BUILD)/$(1)/images/$(TOP).png
 endef
 # Left out where the release's own rules are pointed at an ECO folder, which the own checks do
 ifeq ($(filter $(ECO_BUILD)/%,$(BUILD)),)
@@ -105,15 +105,27 @@ $(eval $(call eco_layout,a,A,$(ECO_RELEASE_A)))
 $(eval $(call eco_layout,b,B,$(ECO_RELEASE_B)))
 endif
 
-# The reset-crossing test: it must fail on release 1.0's sources and pass on the patched ones
-eco-test: $(ECO_RTL_FILES)
+# Picture of revision A's ECO cells in the ring stop, for the README
+ECO_IMAGE := doc/images/aclr_sem_eco.png
+eco-ring-a: $(ECO_IMAGE)
+$(ECO_IMAGE): $(ECO_BUILD)/a/final/$(TOP).def $(ECO_DIR)/image.tcl
+	@mkdir -p $(dir $@)
+	cat $(ECO_BUILD)/a/reports/e1_edit.changes.txt $(ECO_BUILD)/a/reports/e2_hold.changes.txt \
+	  $(ECO_BUILD)/a/reports/13_eco_slew.changes.txt > $(ECO_BUILD)/a/reports/changes.txt
+	FLOW_VIEWS=$(ECO_BUILD)/a/views IMAGE_DEF=$(ECO_BUILD)/a/final/$(TOP).def \
+	  IMAGE_CHANGES=$(ECO_BUILD)/a/reports/changes.txt IMAGE_AREA="1040 1210 1440 1580" IMAGE_RESOLUTION=0.8 \
+	  IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(ECO_DIR)/image.tcl > $(ECO_BUILD)/a/image_eco.log 2>&1
+
+# The reset-crossing test: it must fail on release 1.0's sources and pass on the patched ones; CI runs it too
+ci: eco-ring-test
+eco-ring-test: $(ECO_RTL_FILES)
 	@if bash $(ECO_DIR)/tests/run.sh rtl $(ECO_BUILD)/test_release > $(ECO_BUILD)/test_release.log 2>&1; then \
-	  tail -5 $(ECO_BUILD)/test_release.log; echo "eco-test: the test passes on release 1.0, which has the fault" >&2; exit 1; \
+	  tail -5 $(ECO_BUILD)/test_release.log; echo "eco-ring-test: the test passes on release 1.0, which has the fault" >&2; exit 1; \
 	fi
 	@tail -3 $(ECO_BUILD)/test_release.log
-	@echo "eco-test: fails on release 1.0, as it must"
+	@echo "eco-ring-test: fails on release 1.0, as it must"
 	bash $(ECO_DIR)/tests/run.sh $(ECO_RTL) $(ECO_BUILD)/test_patch | tee $(ECO_BUILD)/test_patch.log | tail -5
-	@echo "eco-test: passes on the patched sources"
+	@echo "eco-ring-test: passes on the patched sources"
 
 # Own checks of one ECO layout, by the release's own rules pointed at the ECO's folder; -o keeps make from
 # rebuilding the ECO's files with the release flow's rules
@@ -124,39 +136,39 @@ eco_own_make = $(MAKE) REVISION=$(2) BUILD=$(ECO_BUILD)/$(1) $(3) \
 ECO_OWN_CHECKS_A := clock-report utilization scan-sim xcheck check-floorplan views-check
 ECO_OWN_CHECKS_B := clock-report utilization scan-sim xcheck check-floorplan views-check compare-pins compare-pins-test
 
-eco-checks-a: eco-a
+eco-ring-checks-a: eco-ring-a
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS_A); do \
 	  $(call eco_own_make,a,A,) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "eco-checks-a: failed:$$failed" >&2; exit 1; fi; \
-	echo "eco-checks-a: all passed"
+	if [ -n "$$failed" ]; then echo "eco-ring-checks-a: failed:$$failed" >&2; exit 1; fi; \
+	echo "eco-ring-checks-a: all passed"
 
-eco-checks-b: eco-b eco-a
+eco-ring-checks-b: eco-ring-b eco-ring-a
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS_B); do \
 	  $(call eco_own_make,b,B,REVISION_A_BUILD=$(ECO_BUILD)/a) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "eco-checks-b: failed:$$failed" >&2; exit 1; fi; \
-	echo "eco-checks-b: all passed"
+	if [ -n "$$failed" ]; then echo "eco-ring-checks-b: failed:$$failed" >&2; exit 1; fi; \
+	echo "eco-ring-checks-b: all passed"
 
 # Both ECO layouts from a clean build, the sign-off of each, side by side at half the threads each, and the own
 # checks meanwhile; every check runs, and any failure fails the target at the end
 ECO_SIGNOFF_JOBS ?= 4
-eco-signoff:
+eco-ring-signoff:
 	rm -rf $(ECO_BUILD) build/signoff/eco_a build/signoff/eco_b
-	$(MAKE) eco THREADS=$(THREADS)
+	$(MAKE) eco-ring THREADS=$(THREADS)
 	@mkdir -p build/signoff
 	@failed=""; \
 	signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco_a -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) \
 	  > build/signoff/eco_a.log 2>&1 & a=$$!; \
 	signoff run signoff/$(TOP)_revb_eco.toml --out build/signoff/eco_b -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) \
 	  > build/signoff/eco_b.log 2>&1 & b=$$!; \
-	$(MAKE) eco-test || failed="$$failed eco-test"; \
-	$(MAKE) eco-checks-a THREADS=2 || failed="$$failed checks-a"; \
-	$(MAKE) eco-checks-b THREADS=2 || failed="$$failed checks-b"; \
+	$(MAKE) eco-ring-test || failed="$$failed eco-ring-test"; \
+	$(MAKE) eco-ring-checks-a THREADS=2 || failed="$$failed checks-a"; \
+	$(MAKE) eco-ring-checks-b THREADS=2 || failed="$$failed checks-b"; \
 	wait $$a || failed="$$failed sign-off-a"; \
 	wait $$b || failed="$$failed sign-off-b"; \
 	tail -n 1 build/signoff/eco_a.log build/signoff/eco_b.log; \
-	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make eco-signoff: all passed"
+	if [ -n "$$failed" ]; then echo "make eco-ring-signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make eco-ring-signoff: all passed"
