@@ -15,6 +15,22 @@ aclr_sem,setup_slack_ns,1.07387
 aclr_sem,synth_cells,41118
 aclr_sem,timed_endpoints,51000
 aclr_sem,wire_length_um,2.71417e+06
+aclr_sem_eco,bench_bin_to_write_cycles,8
+aclr_sem_eco,bench_cycles_per_bin,1
+aclr_sem_eco,bench_mapper_cycles_per_point,3
+aclr_sem_eco,cell_area_um2,605512
+aclr_sem_eco,core_area_um2,8.22726e+06
+aclr_sem_eco,die_area_um2,8.3496e+06
+aclr_sem_eco,excepted_endpoints,6170
+aclr_sem_eco,exceptions,14
+aclr_sem_eco,hold_slack_ns,0.099401
+aclr_sem_eco,max_delays_ns,62.5
+aclr_sem_eco,period_ns,13.333
+aclr_sem_eco,power_mw,97.1541
+aclr_sem_eco,setup_slack_ns,1.07387
+aclr_sem_eco,synth_cells,41489
+aclr_sem_eco,timed_endpoints,51100
+aclr_sem_eco,wire_length_um,2.71441e+06
 aclr_sem_revb,bench_bin_to_write_cycles,8
 aclr_sem_revb,bench_cycles_per_bin,1
 aclr_sem_revb,bench_mapper_cycles_per_point,3
@@ -31,3 +47,19 @@ aclr_sem_revb,setup_slack_ns,0.712316
 aclr_sem_revb,synth_cells,41118
 aclr_sem_revb,timed_endpoints,51296
 aclr_sem_revb,wire_length_um,2.71466e+06
+aclr_sem_revb_eco,bench_bin_to_write_cycles,8
+aclr_sem_revb_eco,bench_cycles_per_bin,1
+aclr_sem_revb_eco,bench_mapper_cycles_per_point,3
+aclr_sem_revb_eco,cell_area_um2,609638
+aclr_sem_revb_eco,core_area_um2,7.56018e+06
+aclr_sem_revb_eco,die_area_um2,7.67634e+06
+aclr_sem_revb_eco,excepted_endpoints,6170
+aclr_sem_revb_eco,exceptions,14
+aclr_sem_revb_eco,hold_slack_ns,0.093125
+aclr_sem_revb_eco,max_delays_ns,62.5
+aclr_sem_revb_eco,period_ns,13.333
+aclr_sem_revb_eco,power_mw,98.9658
+aclr_sem_revb_eco,setup_slack_ns,0.712316
+aclr_sem_revb_eco,synth_cells,41489
+aclr_sem_revb_eco,timed_endpoints,51396
+aclr_sem_revb_eco,wire_length_um,2.71523e+06
