@@ -27,7 +27,6 @@ except = [
   'rebuffer4150',
   'load_slew8559',
   'rebuffer9473',
-  'rebuffer9474',
   'load_slew10954',
   'load_slew8673',
   'load_slew8724',
@@ -43,7 +42,7 @@ except = [
 reason = "The patch removes 3 registers of the old reset synchronizers, and 5 gates of the old FIFO resets are read by nothing after it; the release buffers listed after them drove only those gates and registers, and go with them. Every other release cell keeps its place."
 
 # ECO targets, derived from the netlist difference (build/eco/ring_reset/plan.txt) and the release layout before
-# the first sign-off run: no release cell moves; the 3 registers and 5 gates above and the 16 release buffers
+# the first sign-off run: no release cell moves; the 3 registers and 5 gates above and the 15 release buffers
 # that drove only them are removed; the patch adds 32 cells (19 registers), and slew repair at most one buffer
 # for each of them; the 185 pin connections of the plan, the nets that lose those pins and the nets that repair
 # splits change at most 200 nets.
@@ -53,7 +52,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 24
+max = 23
 
 [[goal]]
 figure = "cells_added"

@@ -160,38 +160,49 @@ proc in_synchronizer {name} {
   regexp {(sync|reset_at_clk)\.} $name
 }
 
-# Insert a new flop behind the nearest flop of the chain of its clock, never at a chain's end
+# Insert a new flop into a chain of its clock, the shortest one so that the clk chains stay balanced, behind
+# that chain's flop nearest to it, never at a chain's end
 proc stitch {chains inst} {
   set clock [[$inst findITerm CLK] getNet]
-  set chain ""
+  set domain ""
   foreach iterm [$clock getITerms] {
-    set name [[$iterm getInst] getName]
-    set place [chain_of $chains $name]
+    set place [chain_of $chains [[$iterm getInst] getName]]
     if {$place ne ""} {
-      set chain [lindex $place 0]
+      set domain [lindex $place 0]
       break
     }
   }
-  if {$chain eq ""} {
+  if {$domain eq ""} {
     error "eco: no chained flop shares the clock net of [$inst getName]"
   }
-  set flops [dict get $chains $chain]
+  if {$domain == $::ring_chain} {
+    set candidates [list $domain]
+  } else {
+    set candidates [lmap chain [dict keys $chains] { if {$chain == $::ring_chain} continue else { set chain } }]
+  }
+  set shortest [tcl::mathfunc::min {*}[lmap chain $candidates { llength [dict get $chains $chain] }]]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 1e30
-  for {set at 0} {$at < [llength $flops] - 1} {incr at} {
-    lassign [[find_instance [lindex $flops $at]] getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$distance < $best_distance} {
-      set best $at
-      set best_distance $distance
+  foreach chain $candidates {
+    set flops [dict get $chains $chain]
+    if {[llength $flops] != $shortest} continue
+    for {set at 0} {$at < [llength $flops] - 1} {incr at} {
+      lassign [[find_instance [lindex $flops $at]] getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $chain $at]
+        set best_distance $distance
+      }
     }
   }
-  set behind [find_instance [lindex $flops $best]]
-  set next [find_instance [lindex $flops [expr {$best + 1}]]]
+  lassign $best chain at
+  set flops [dict get $chains $chain]
+  set behind [find_instance [lindex $flops $at]]
+  set next [find_instance [lindex $flops [expr {$at + 1}]]]
   reconnect $inst SCD [[$behind findITerm Q] getNet]
   reconnect $next SCD [[$inst findITerm Q] getNet]
-  dict set chains $chain [linsert $flops [expr {$best + 1}] [$inst getName]]
+  dict set chains $chain [linsert $flops [expr {$at + 1}] [$inst getName]]
   return [list $chains $chain [$behind getName]]
 }
 

@@ -52,9 +52,14 @@ if {$corner eq "slow"} {
   require_no_limit_violations $stage
 }
 
-# The last stage also leaves the layout without fill under the name that the floorplan check reads
+# The last stage also leaves the layout without fill and decap cells, under the name that the floorplan
+# check reads
 if {$stage eq "13_eco_slew"} {
-  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      odb::dbInst_destroy $inst
+    }
+  }
   write_db $results/8_detail_place.odb
   write_def $results/8_detail_place.def
 }
