@@ -133,6 +133,12 @@ eco_own_make = $(MAKE) REVISION=$(2) BUILD=$(ECO_BUILD)/$(1) $(3) \
   -o $(ECO_BUILD)/$(1)/final/$(TOP).def -o $(ECO_BUILD)/$(1)/final/$(TOP).v -o $(ECO_BUILD)/$(1)/final/$(TOP).odb \
   -o $(ECO_BUILD)/$(1)/final/$(TOP).gds -o $(ECO_BUILD)/$(1)/results/8_detail_place.odb
 
+# Hand-off views of both ECO layouts, in build/eco/ring_reset/a/handoff and b/handoff
+.PHONY: eco-ring-views
+eco-ring-views: eco-ring
+	$(call eco_own_make,a,A,) views
+	$(call eco_own_make,b,B,REVISION_A_BUILD=$(ECO_BUILD)/a) views
+
 ECO_OWN_CHECKS_A := clock-report utilization scan-sim xcheck check-floorplan views-check
 ECO_OWN_CHECKS_B := clock-report utilization scan-sim xcheck check-floorplan views-check compare-pins compare-pins-test
 
