@@ -127,6 +127,13 @@ eco-ring-test: $(ECO_RTL_FILES)
 	bash $(ECO_DIR)/tests/run.sh $(ECO_RTL) $(ECO_BUILD)/test_patch | tee $(ECO_BUILD)/test_patch.log | tail -5
 	@echo "eco-ring-test: passes on the patched sources"
 
+# Proof that mutant 96 of the patched sources, which the mutation check leaves alive, is equivalent to them;
+# CI runs it too
+.PHONY: eco-ring-mutant-proof
+ci: eco-ring-mutant-proof
+eco-ring-mutant-proof: $(ECO_RTL_FILES)
+	bash $(ECO_DIR)/tests/mutant_proof.sh $(ECO_RTL) $(ECO_BUILD)/mutant_proof
+
 # Own checks of one ECO layout, by the release's own rules pointed at the ECO's folder; -o keeps make from
 # rebuilding the ECO's files with the release flow's rules
 eco_own_make = $(MAKE) REVISION=$(2) BUILD=$(ECO_BUILD)/$(1) $(3) \
@@ -171,6 +178,7 @@ eco-ring-signoff:
 	signoff run signoff/$(TOP)_revb_eco.toml --out build/signoff/eco_b -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) \
 	  > build/signoff/eco_b.log 2>&1 & b=$$!; \
 	$(MAKE) eco-ring-test || failed="$$failed eco-ring-test"; \
+	$(MAKE) eco-ring-mutant-proof || failed="$$failed eco-ring-mutant-proof"; \
 	$(MAKE) eco-ring-checks-a THREADS=2 || failed="$$failed checks-a"; \
 	$(MAKE) eco-ring-checks-b THREADS=2 || failed="$$failed checks-b"; \
 	wait $$a || failed="$$failed sign-off-a"; \
