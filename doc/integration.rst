@@ -30,6 +30,37 @@ moved edge. The pin comparison (``make compare-pins REVISION=B``) checks
 this on the final layouts.
 
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one ECO on each revision's routed layout:
+the ring stop's reset crossings (*aclr_sem specification*, section Clocks,
+resets and modes). For your chip:
+
+- Pins, outline and pin order are unchanged in both revisions; the frozen
+  check of each ECO compares them with the same revision's release 1.0
+  layout (runs r02 and r03). The LEF abstract and the pin table of
+  release 1.1 are byte-identical to release 1.0's in both revisions (run
+  r03).
+- Replace the GDS, netlist, SPEF and both timing models with those of
+  release 1.1 (``make eco-ring-views`` writes them to
+  build/eco/ring_reset/a/handoff and b/handoff). The constraint files are
+  unchanged. Revision B's hand-off SDC files are byte-identical to
+  release 1.0's; those of revision A name other reference registers for
+  the port budgets of both clocks, the ones nearest the mean clock
+  arrival, which the ECO's new registers moved (``clk``:
+  ``u_regs.seg_point[7][3]`` in place of ``u_regs.span_offset[6][5]``;
+  ``ring_clk``: ``u_ring.u_request_fifo.entry[3][6]`` in place of
+  ``u_ring.bypass_beat[1][16]``). Every other line is the same.
+- The ``clk`` latencies change by at most 1 ps, and those of ``ring_clk``
+  by up to 19 ps; the table in Clocks and resets gives both releases.
+- At the ring: after a ``rst_n`` pulse shorter than about three
+  ``ring_clk`` periods the stop serves requests from the seventh
+  ``ring_clk`` edge after ``rst_n`` fell, and a write that waits in the
+  request FIFO when ``ring_rst_n`` falls may still be carried out
+  (*aclr_sem interface*, section Resets).
+
+
 Hand-off views
 ==============
 
@@ -136,31 +167,43 @@ You supply two clocks. ``clk`` runs at 75 MHz and enters on the west edge
 near y = 1,400 um. ``ring_clk`` runs at 25 MHz, asynchronous to ``clk``,
 and enters on the north edge. In scan shift both run at 25 MHz.
 
-The block's clock tree is in the timing models and the netlist. Your
-chip's tree must balance the block's registers against those of the
-blocks it talks to, so use the latency of each model at its corner.
+The block's clock tree is in the timing models and the netlist. Balance
+your chip's tree to the latency that each timing model gives for its clock
+pin: the ``max_clock_tree_path`` arc, rising edge, of pin ``clk`` or
+``ring_clk`` in ``aclr_sem.ss_100C_1v60.lib`` and
+``aclr_sem.ff_n40C_1v95.lib``, read at the slew that your tree delivers
+to the pin. A top-level timer applies it without derate. The earliest
+register (``min_clock_tree_path``) is the bound for hold.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock, corner
-     - Revision A (run s06)
-     - Revision B (run b01)
+     - Revision A
+     - Revision B
    * - ``clk`` at ss_100C_1v60
-     - 3.53 to 3.80 ns, mean 3.63 ns
-     - 3.27 to 3.52 ns, mean 3.38 ns
+     - 3.476 ns (earliest 3.244), both releases
+     - 3.215 ns (earliest 2.986), both releases
    * - ``clk`` at ff_n40C_1v95
-     - 1.32 to 1.45 ns, mean 1.37 ns
-     - 1.23 to 1.33 ns, mean 1.28 ns
+     - 1.309 ns (earliest 1.204) in 1.0, 1.310 ns (1.204) in 1.1
+     - 1.210 ns (earliest 1.117) in 1.0, 1.210 ns (1.118) in 1.1
    * - ``ring_clk`` at ss_100C_1v60
-     - 2.32 to 2.34 ns
-     - 2.29 to 2.32 ns
+     - 1.981 ns (earliest 1.956) in 1.0, 1.999 ns (1.937) in 1.1
+     - 1.974 ns (earliest 1.931) in 1.0, 1.987 ns (1.931) in 1.1
    * - ``ring_clk`` at ff_n40C_1v95
-     - 0.85 to 0.88 ns
-     - 0.84 to 0.88 ns
+     - 0.749 ns (earliest 0.713) in 1.0, 0.759 ns (0.713) in 1.1
+     - 0.747 ns (earliest 0.705) in 1.0, 0.753 ns (0.705) in 1.1
 
-These are the clock report's figures, the latency from the clock pin to
-the registers. The plan aimed at 2.5 ns at the slow corner; the reasons
+These are the models' values at zero input slew (run l01 for release 1.0,
+the views of run r03's layouts for release 1.1); at 79 ps of
+slew on ``clk`` the ss value of revision A becomes 3.511 ns. The project's
+own clock report gives higher figures for the same layout, 3.53 to 3.80 ns
+for ``clk`` at ss in revision A, because it reports late arrivals as
+sign-off times them: it adds the 5% derate (168 to 181 ps), the
+``buf_4`` that the constraints put in front of the clock port (74 ps on
+``clk``, 220 ps on ``ring_clk``, whose port wire is long), and its
+extraction reads the tree up to 81 ps slower than the one the models were
+written from. The plan aimed at 2.5 ns at the slow corner; the reasons
 for the difference are in run c02.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 b01: revision B's flow and its first checks
-==========================================
+===========================================
 
 Revision B is built with ``make final REVISION=B THREADS=8`` from revision
 A's final layout of the main checkout (the layout of run s06), and checked

@@ -1,6 +1,6 @@
-=============================================
+================================================
 e01: slew and hold between the flow and sign-off
-=============================================
+================================================
 
 Run s04 failed sign-off on one slew pin and passed fast-corner hold by
 only 3 ps, while the flow's own final timing showed neither. This record

@@ -2,9 +2,10 @@
 Runs
 ====
 
-runs/signoff.csv holds the main figures of runs s06 (``aclr_sem``) and s07
-(``aclr_sem_revb``), written by the sign-off command's --record; the record
-check compares later runs with it.
+runs/signoff.csv holds the main figures of runs s06 (``aclr_sem``), s07
+(``aclr_sem_revb``) and s08 (``aclr_sem_eco`` and ``aclr_sem_revb_eco``,
+release 1.1), written by the sign-off command's --record; the record check
+compares later runs with it.
 
 Each row is one run of the flow or of the sign-off checks that decided
 something. The record of each run gives the failing paths or report lines,
@@ -195,3 +196,54 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - as s06 and s07
      - `r01 <r01-release.rst>`_
+   * - l01
+     - 52c7d69
+     - clock latency of the timing models, both revisions
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - `l01 <l01-clock-latency.rst>`_
+   * - e02
+     - 45e5bf4
+     - release 1.1's ECO on both revisions, to GDS
+     - +0.910 (A), +0.553 (B), the flow's reading
+     - 0
+     - +0.103 (A), +0.102 (B) (ff)
+     -
+     - 0 (router)
+     -
+     - `e02 <e02-eco-reset-crossings.rst>`_
+   * - s08
+     - d6176dc
+     - whole sign-off of both ECO layouts
+     - +1.074 (A), +0.712 (B) func
+     - 0
+     - +0.099 (A), +0.093 (B) (ff)
+     -
+     - 0
+     - 605,512 (A), 609,638 (B)
+     - `s08 <s08-signoff-eco.rst>`_
+   * - r02
+     - bf56242
+     - release runs of release 1.1, both revisions
+     - +1.074 (A), +0.712 (B) func
+     - 0
+     - +0.099 (A), +0.093 (B) (ff)
+     -
+     - 0
+     - 605,617 (A), 609,726 (B)
+     - `r02 <r02-release-1.1.rst>`_
+   * - r03
+     - fdb4f78
+     - release 1.1 by ``make eco-ring-signoff``, both revisions, with the
+       own checks
+     - +1.074 (A), +0.712 (B) func
+     - 0
+     - +0.099 (A), +0.093 (B) (ff)
+     -
+     - 0
+     - 605,617 (A), 609,726 (B)
+     - `r03 <r03-release-1.1-make.rst>`_
