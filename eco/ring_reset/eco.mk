@@ -146,6 +146,36 @@ eco-ring-views: eco-ring
 	$(call eco_own_make,a,A,) views
 	$(call eco_own_make,b,B,REVISION_A_BUILD=$(ECO_BUILD)/a) views
 
+# Routed delays of release 1.0's and release 1.1's layouts, one corner a session, for the gate-level reset test
+ECO_GATESIM := $(ECO_BUILD)/gatesim
+ECO_GATESIM_LAYOUTS := r10:$(ECO_RELEASE_A) r10b:$(ECO_RELEASE_B) r11:$(ECO_BUILD)/a r11b:$(ECO_BUILD)/b
+ECO_GATESIM_CORNERS := slow fast
+define eco_sdf
+$(ECO_STAMPS)/sdf_$(1)_$(3).sum: $(2)/final/$(TOP).odb FORCE
+	$$(call content_sum,$(2)/final/$(TOP).odb $(ECO_DIR)/sdf.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+$(ECO_GATESIM)/$(1)_$(3).sdf: $(ECO_STAMPS)/sdf_$(1)_$(3).sum
+	@mkdir -p $(ECO_GATESIM)
+	$$(call run_stage,eco_sdf_$(1)_$(3),FLOW_RESULTS=$(ECO_GATESIM) FLOW_REPORTS=$(ECO_GATESIM) FLOW_VIEWS=$(2)/views \
+	  THREADS=$(THREADS) SDF_CORNER=$(3) SDF_LAYOUT=$(2)/final/$(TOP).odb SDF_SPEF=$(ECO_GATESIM)/$(1)_$(3).spef SDF_OUT=$$@ \
+	  $(LAYOUT_COMMAND) $(ECO_DIR)/sdf.tcl)
+endef
+ifeq ($(filter $(ECO_BUILD)/%,$(BUILD)),)
+$(foreach layout,$(ECO_GATESIM_LAYOUTS),$(foreach corner,$(ECO_GATESIM_CORNERS),\
+  $(eval $(call eco_sdf,$(word 1,$(subst :, ,$(layout))),$(word 2,$(subst :, ,$(layout))),$(corner)))))
+endif
+ECO_GATESIM_SDFS := $(foreach layout,$(ECO_GATESIM_LAYOUTS),$(foreach corner,$(ECO_GATESIM_CORNERS),\
+  $(ECO_GATESIM)/$(word 1,$(subst :, ,$(layout)))_$(corner).sdf))
+
+.PHONY: eco-ring-sdf eco-ring-gatesim
+eco-ring-sdf: $(ECO_GATESIM_SDFS)
+
+# The reset test on the routed netlists of both releases and both revisions, with routed delays at each corner;
+# release 1.0 must fail it and release 1.1 pass it
+ECO_GATESIM_JOBS ?= 4
+eco-ring-gatesim: $(ECO_GATESIM_SDFS) $(ECO_SYNTH)/1_synth.synchronizers.txt
+	rm -rf $(ECO_GATESIM)/runs
+	bash $(ECO_DIR)/gatesim/run_all.sh -j $(ECO_GATESIM_JOBS) --sdf $(ECO_GATESIM) build $(ECO_GATESIM)/runs
+
 ECO_OWN_CHECKS_A := clock-report utilization scan-sim xcheck check-floorplan views-check
 ECO_OWN_CHECKS_B := clock-report utilization scan-sim xcheck check-floorplan views-check compare-pins compare-pins-test
 
