@@ -247,3 +247,14 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 605,617 (A), 609,726 (B)
      - `r03 <r03-release-1.1-make.rst>`_
+   * - v04
+     - e593e2a
+     - gate-level reset test with routed delays, both releases and
+       revisions at ss and ff
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - `v04 <v04-gate-reset.rst>`_
