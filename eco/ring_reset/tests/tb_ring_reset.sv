@@ -7,7 +7,6 @@ module tb_ring_reset;
   localparam logic [3:0] STOP_ID = 4'd5;
   localparam int PENDING = 8;
   localparam int WORDS = 1024;
-  localparam real RING_PERIOD = 40.0;
 
   typedef struct {
     logic        valid;
@@ -44,6 +43,7 @@ module tb_ring_reset;
 
   // Clocks and reset pins
   real  clk_period = 13.333;
+  real  ring_period = 40.0;
   real  ring_phase = 0.0;
   int   seed = 1;
   logic clk = 1'b0;
@@ -87,9 +87,15 @@ module tb_ring_reset;
 
   initial begin
     void'($value$plusargs("clk_period=%f", clk_period));
+    void'($value$plusargs("ring_period=%f", ring_period));
     void'($value$plusargs("ring_phase=%f", ring_phase));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+
+    // Keep the reply wait at about five ring_clk periods at any clock ratio
+    // A fast clk side otherwise answers every read before the next one has passed, and no responses queue up.
+    clk_delay_max = int'(16.0 * 13.333 * ring_period / (40.0 * clk_period));
+
     fork
       forever begin
         #(clk_period / 2.0);
@@ -98,7 +104,7 @@ module tb_ring_reset;
       begin
         #(ring_phase);
         forever begin
-          #(RING_PERIOD / 2.0);
+          #(ring_period / 2.0);
           ring_clk = ~ring_clk;
         end
       end
@@ -405,8 +411,8 @@ module tb_ring_reset;
   function automatic real safe_delay(real delay);
     real offset;
     offset = $realtime + delay - ring_edge_time;
-    offset = offset - RING_PERIOD * $floor(offset / RING_PERIOD);
-    if (offset < 0.05 || offset > RING_PERIOD - 0.05) begin
+    offset = offset - ring_period * $floor(offset / ring_period);
+    if (offset < 0.05 || offset > ring_period - 0.05) begin
       return delay + 0.3;
     end
     return delay;
@@ -518,8 +524,11 @@ module tb_ring_reset;
     end
   endfunction
 
+  // Let a rst_n fall win over a clk edge in the same time step
+  // The synchronizer clears sync_rst_n only in the NBA region, after this block has run for the edge, while the
+  // epochs already count the fall. The design's flops are cleared in that time step either way.
   always @(posedge clk or negedge sync_rst_n) begin
-    if (!sync_rst_n) begin
+    if (!sync_rst_n || rst_pin !== 1'b1) begin
       clk_state <= CLK_IDLE;
     end else begin
       case (clk_state)
@@ -818,15 +827,20 @@ module tb_ring_reset;
   endfunction
 
   // Hand a complete request to the model of the stop
+  // A request that completes within three edges of a rst_n fall can reach the FIFO before or after the stop
+  // sees the reset. If the stop still holds its FIFO sides from an earlier reset, it can even release them at
+  // the next edge, so only a request that arrives while rst_n is low is kept from the register side.
   function automatic void accept_request(logic [31:0] payload);
     bit          full;
+    bit          in_reset;
     bit          stale;
     bit          allowed;
     write_t      write;
     read_t       read;
     sent_read_t  sent;
     full = (u_ring.req_full === 1'b1);
-    stale = (rst_pin !== 1'b1) || edges_after_clk_fall <= 3;
+    in_reset = (rst_pin !== 1'b1);
+    stale = in_reset || edges_after_clk_fall <= 3;
     allowed = (in_error || full || stale) && !in_promised;
     if (full) begin
       stat_full_requests++;
@@ -836,14 +850,14 @@ module tb_ring_reset;
       write.data = payload;
       write.drop_allowed = allowed;
       write.promised = in_promised;
-      write.clk_epoch = clk_resets - (stale ? 1 : 0);
+      write.clk_epoch = clk_resets - (in_reset ? 1 : 0);
       write.ring_epoch = ring_resets;
       writes_expected.push_back(write);
       return;
     end
     sent.addr = in_addr;
     sent.taken = 0;
-    sent.clk_epoch = clk_resets - (stale ? 1 : 0);
+    sent.clk_epoch = clk_resets - (in_reset ? 1 : 0);
     sent.ring_epoch = ring_resets;
     sent.refused = (pending.size() >= PENDING);
     sent_reads[payload] = sent;
@@ -912,9 +926,12 @@ module tb_ring_reset;
   endfunction
 
   // Every read unanswered at the fourth edge after rst_n falls gets an error
+  // A read that arrived after the fall with rst_n high may have come after the stop saw the reset.
   function automatic void require_errors();
     foreach (pending[i]) begin
-      pending[i].error_required = 1;
+      if (sent_reads[pending[i].tag].clk_epoch < clk_resets) begin
+        pending[i].error_required = 1;
+      end
       pending[i].error_allowed = 1;
     end
   endfunction
@@ -1091,7 +1108,7 @@ module tb_ring_reset;
 
   task automatic overlap_case(string name, bit clk_first, bit clk_released_first);
     start_case(1);
-    #(random_real(0.0, 39.9));
+    #(random_real(0.0, ring_period - 0.1));
     set_clk_reset(clk_first ? 1'b0 : 1'b1);
     set_ring_reset(clk_first ? 1'b1 : 1'b0);
     #(random_real(0.5, 100.0));
@@ -1108,7 +1125,7 @@ module tb_ring_reset;
 
   task automatic double_clk_reset(string name, real gap);
     start_case(1);
-    #(random_real(0.0, 39.9));
+    #(random_real(0.0, ring_period - 0.1));
     pulse_clk_reset(($urandom_range(1, 0) == 1) ? 1.0 : random_real(20.0, 200.0));
     #(gap);
     pulse_clk_reset(($urandom_range(1, 0) == 1) ? 1.0 : random_real(20.0, 200.0));
@@ -1134,7 +1151,7 @@ module tb_ring_reset;
     if (u_ring.req_full === 1'b1) begin
       stat_full_at_reset++;
     end
-    #(random_real(0.0, 39.9));
+    #(random_real(0.0, ring_period - 0.1));
     if (kind == 1) begin
       clk_stall = 0;
       pulse_clk_reset(random_real(1.0, 200.0));
@@ -1169,7 +1186,7 @@ module tb_ring_reset;
     if (held >= 3) begin
       stat_backlog_at_reset++;
     end
-    #(random_real(0.0, 39.9));
+    #(random_real(0.0, ring_period - 0.1));
     if (ring_reset) begin
       pulse_ring_reset(random_real(1.0, 200.0));
     end else begin
@@ -1190,7 +1207,7 @@ module tb_ring_reset;
         break;
       end
     end
-    #(random_real(0.0, 39.9));
+    #(random_real(0.0, ring_period - 0.1));
     if (ring_reset) begin
       pulse_ring_reset(random_real(1.0, 120.0));
     end else begin
@@ -1208,13 +1225,13 @@ module tb_ring_reset;
   task automatic sweep_clk_phases();
     int count;
     count = 0;
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; real'(step) < ring_period; step++) begin
       clk_reset_at("rst_n sweep", real'(step), pick_width(step));
       count++;
     end
     for (int step = -20; step <= 20; step++) begin
       if (step % 10 != 0) begin
-        clk_reset_at("rst_n fine sweep", (step < 0) ? RING_PERIOD + 0.1 * step : 0.1 * step, pick_width(step + 20));
+        clk_reset_at("rst_n fine sweep", (step < 0) ? ring_period + 0.1 * step : 0.1 * step, pick_width(step + 20));
         count++;
       end
     end
@@ -1233,7 +1250,7 @@ module tb_ring_reset;
 
   task automatic sweep_pulses();
     for (int i = 0; i < 16; i++) begin
-      clk_reset_at("rst_n pulse", random_real(0.0, 39.9), (i % 2 == 0) ? 1.0 : random_real(80.0, 400.0));
+      clk_reset_at("rst_n pulse", random_real(0.0, ring_period - 0.1), (i % 2 == 0) ? 1.0 : random_real(80.0, 400.0));
       ring_reset_at("ring_rst_n pulse", random_real(0.0, clk_period), (i % 2 == 0) ? 1.0 : random_real(80.0, 400.0));
     end
     report("1 ns and long pulses", 32);
@@ -1275,8 +1292,8 @@ module tb_ring_reset;
       registers[i] = {6'h2A, 10'(i), 16'($urandom)};
     end
     #1;
-    $display("[%0.1f ns] ring reset test: clk %0.3f ns, ring_clk phase %0.1f ns, seed %0d", $realtime, clk_period,
-             ring_phase, seed);
+    $display("[%0.1f ns] ring reset test: clk %0.3f ns, ring_clk %0.3f ns, ring_clk phase %0.1f ns, seed %0d", $realtime,
+             clk_period, ring_period, ring_phase, seed);
 
     // Reset both domains
     set_clk_reset(1'b0);
