@@ -429,7 +429,8 @@ review's findings, and R7 lists the cases that held.
      - The ``clk`` side samples the inverse of ``link_up`` itself, through
        a synchronizer that its own reset clears. Every case then passed at
        ``ring_clk`` of 55, 60 and 80 ns and at ``clk`` down to 3 ns.
-     - review simulation; ring reset test at the nominal clocks
+     - ring reset test, at the nominal clocks and at ``ring_clk`` of 55
+       to 80 ns and ``clk`` of 3 to 13.333 ns (run v05)
    * - R4
      - A write waiting in the request FIFO when ``ring_rst_n`` falls is
        still carried out if the ``clk`` side takes it within the three

@@ -258,3 +258,13 @@ ideal. Area is the standard-cell area without macros.
      -
      -
      - `v04 <v04-gate-reset.rst>`_
+   * - v05
+     - 250f5bf
+     - reset-crossing test at seven other clock ratios
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - `v05 <v05-ratio-cases.rst>`_
