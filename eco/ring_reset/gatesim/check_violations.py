@@ -2,6 +2,7 @@
 """Verdict of a gate-level reset crossing run."""
 
 import argparse
+import bisect
 import collections
 import re
 import sys
@@ -13,6 +14,10 @@ FLOP_CELL = re.compile(r"^sky130_fd_sc_hd__(s|se|e)?df")
 FIRST_STAGE = re.compile(r"^stage1(\[\d+\])?(\$|$)")
 FINISHED = re.compile(r"^gate reset: finished, (\d+) cases, (\d+) responses, (\d+) errors$")
 FIRST_ERROR = re.compile(r"^gate reset: first error at ([0-9.]+) ns (.*)$")
+SWEEP_START = re.compile(r"^gate reset: (sweep [A-Z][a-z ]*?) starts at ([0-9.]+) ns$")
+CASE = re.compile(r"^gate reset: case \d+ at ([0-9.]+) ns, (sweep [A-Z][a-z ]*?) (?:coarse|fine) \d+/\d+, "
+                  r"offset ([-0-9.]+) ns: ")
+BIT_INDEX = re.compile(r"\[\d+\]$")
 
 
 def read_annotation(path):
@@ -73,6 +78,15 @@ def read_log(path):
         return None, "no simulation log"
     finished = None
     first_error = None
+    # Start of every sweep and case, to place the violations
+    starts = []
+    for line in lines:
+        match = SWEEP_START.match(line)
+        if match:
+            starts.append((float(match.group(2)) * 1000.0, match.group(1), None))
+        match = CASE.match(line)
+        if match:
+            starts.append((float(match.group(1)) * 1000.0, match.group(2), float(match.group(3))))
     for line in lines:
         match = FINISHED.match(line)
         if match:
@@ -87,7 +101,8 @@ def read_log(path):
         return None, "no case ran"
     if errors and first_error is None:
         first_error = (0.0, f"testbench reported {errors} errors")
-    return {"cases": cases, "responses": responses, "errors": errors, "first_error": first_error}, None
+    return {"cases": cases, "responses": responses, "errors": errors, "first_error": first_error,
+            "starts": sorted(starts)}, None
 
 
 def read_synchronizers(path):
@@ -160,6 +175,26 @@ def row_text(row):
             f"short by {row['short_by']} ps of {row['limit']} ps")
 
 
+def place(rows, starts, scope):
+    """Print the refused violations by sweep and flop, with the offsets of their cases."""
+    times = [start[0] for start in starts]
+    places = collections.defaultdict(list)
+    for row in rows:
+        if row["allowed"]:
+            continue
+        index = bisect.bisect_right(times, row["t"]) - 1
+        sweep, offset = (starts[index][1], starts[index][2]) if index >= 0 else ("start", None)
+        name = row["instance"][len(scope) + 1:] if row["instance"].startswith(scope + ".") else row["instance"]
+        flop = BIT_INDEX.sub("[*]", name.split("$")[0])
+        places[(sweep, flop, row["check"])].append(offset)
+    for (sweep, flop, check), offsets in sorted(places.items()):
+        swept = sorted({offset for offset in offsets if offset is not None})
+        where = "in its calibration" if not swept else (
+            f"at offsets {swept[0]:.3f} to {swept[-1]:.3f} ns "
+            f"({len(swept)} {'case' if len(swept) == 1 else 'cases'})")
+        print(f"check: {sweep}: {len(offsets)} {check} on {flop} {where}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="timing check report of the run")
@@ -222,6 +257,7 @@ def main():
         print(f"check: allowed {count:6d} {check:10s} {group}")
     for (group, check), count in sorted(refused.items()):
         print(f"check: refused {count:6d} {check:10s} {group}")
+    place(rows, log["starts"], args.scope)
 
     # First reason in simulated time
     reasons = []

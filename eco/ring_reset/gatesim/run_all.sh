@@ -83,6 +83,18 @@ for layout in "${layouts[@]}"; do
     fi
   done
 done
+
+# Outcome of every sweep and whether its precondition was reached
+for layout in "${layouts[@]}"; do
+  read -r name release netlist synchronizers <<< "$layout"
+  for corner in slow fast; do
+    echo
+    echo "$name $corner:"
+    grep -E '^gate reset: sweep [A-Z]( write| read)?, (held|SPAN|CH_RANGE|entry 0)' \
+      "$out/${name}_$corner/simulation.log" 2>/dev/null | sed 's/^gate reset: /  /'
+  done
+done
+
 echo
 echo "gate reset: $(( $(date +%s) - start )) s in total"
 

@@ -28,6 +28,9 @@ module tb_gate_reset;
   localparam logic [9:0]  HELD_ADDR = 10'h021;
   localparam logic [31:0] HELD_VALUE = 32'h0533_02CC;
 
+  localparam logic [9:0]  CTRL_ADDR = 10'h001;
+  localparam logic [3:0]  OTHER_STOP = 4'd3;
+
   // Settings
   longint clk_phase_ps = 6667;
   longint coarse_a_ps = 1000;
@@ -35,7 +38,7 @@ module tb_gate_reset;
   longint fine_ps = 20;
   longint early_ps = 10000;
   longint late_ps = 2000;
-  string  sweeps = "awr";
+  string  sweeps = "awrcd";
 
   // Pins
   logic        clk = 1'b0;
@@ -167,6 +170,7 @@ module tb_gate_reset;
   } beat_t;
 
   beat_t tx [$];
+  beat_t forwarded [$];
 
   always @(negedge ring_clk) begin
     beat_t beat;
@@ -193,6 +197,7 @@ module tb_gate_reset;
   string       outcome [int];
   int          outcome_edge [int];
   logic [31:0] outcome_data [int];
+  bit          outcome_wrong [int];
   int          responses = 0;
 
   // Edge bookkeeping
@@ -269,6 +274,7 @@ module tb_gate_reset;
       return;
     end
     if (data !== reply_read.value && data !== reply_read.other) begin
+      outcome_wrong[reply_read.tag] = 1;
       if (reply_read.value === reply_read.other) begin
         fail($sformatf("response to %s carries %h, expected %h", read_text(reply_read), data, reply_read.value));
       end else begin
@@ -331,8 +337,17 @@ module tb_gate_reset;
     if (!valid) begin
       return;
     end
+    if (forwarded.size() > 0 && {valid, first, data} === forwarded[0]) begin
+      void'(forwarded.pop_front());
+      return;
+    end
     if (first && data[15]) begin
       start_response(data);
+      return;
+    end
+    if (forwarded.size() > 0) begin
+      fail($sformatf("stop sent beat %s%h, expected the forwarded beat %s%h", first ? "H:" : "", data,
+                     forwarded[0].first ? "H:" : "", forwarded[0].data));
       return;
     end
     fail($sformatf("stop sent beat %s%h, which is neither idle nor a response", first ? "H:" : "", data));
@@ -412,6 +427,35 @@ module tb_gate_reset;
     send(2'd1, addr, payload, header_edge);
   endtask
 
+  // Send packets for another stop back to back, which leave no slot for a response
+  int forward_count = 0;
+
+  task automatic forward(int header_edge, int packets);
+    beat_t beat;
+    if (packets <= 0) begin
+      return;
+    end
+    if (header_edge < last_header + 3 || case_edges() > header_edge - 1) begin
+      fail($sformatf("testbench could not place a header at edge %0d", header_edge));
+    end
+    wait_edge(header_edge - 1);
+    for (int i = 0; i < 3 * packets; i++) begin
+      beat.valid = 1'b1;
+      beat.first = (i % 3 == 0);
+      case (i % 3)
+        0: beat.data = {2'd0, OTHER_STOP, 10'(forward_count)};
+        1: beat.data = {4'hA, 12'(forward_count)};
+        default: beat.data = {4'h5, 12'(forward_count)};
+      endcase
+      if (i % 3 == 2) begin
+        forward_count++;
+      end
+      tx.push_back(beat);
+      forwarded.push_back(beat);
+    end
+    last_header = case_edges() + 1 + 3 * (packets - 1);
+  endtask
+
   task automatic wait_answers(int last_edge);
     while ((pending.size() > 0 || reply_left > 0) && case_edges() < last_edge) begin
       @(ring_edge);
@@ -421,6 +465,10 @@ module tb_gate_reset;
       fail($sformatf("no response to %s by edge %0d", read_text(pending[i]), case_edges()));
     end
     pending.delete();
+    if (forwarded.size() > 0) begin
+      fail($sformatf("%0d forwarded beats never left the stop", forwarded.size()));
+      forwarded.delete();
+    end
   endtask
 
   // Full reset of both domains
@@ -437,6 +485,8 @@ module tb_gate_reset;
     outcome.delete();
     outcome_edge.delete();
     outcome_data.delete();
+    outcome_wrong.delete();
+    forwarded.delete();
     reply_left = 0;
     clk_fall_ps = -1;
     edges_after_clk_fall = 1000;
@@ -461,6 +511,7 @@ module tb_gate_reset;
     wait_until_ps(at);
     ring_rst_n = 1'b0;
     pending.delete();
+    forwarded.delete();
   endtask
 
   // Reset arrival probes
@@ -696,6 +747,337 @@ module tb_gate_reset;
     end
   endtask
 
+  // Sweep C: rst_n around the clk edge that pushes a response behind three held ones
+  // The answers to reads of ID, SWEEP, CH_RANGE[1] and MARGIN go to entries 0 to 3 of the response FIFO.
+  // Two STARTs, both refused because channels 0 and 3 overlap, keep the register side in its configuration
+  // check until the reads have passed, because a response can leave in any slot of a read to this stop.
+  // Packets for another stop then hold the answers until the ring_clk edge after the fourth push, where
+  // the first idle beat lets entry 0 leave.
+  localparam int          HELD_READS = 4;
+  localparam logic [9:0]  C_ADDR [HELD_READS] = '{10'h000, 10'h004, 10'h021, 10'h005};
+  localparam logic [31:0] C_VALUE [HELD_READS] = '{ID_VALUE, 32'h0002_52C9, 32'h0533_02CC, 32'h0000_B6D1};
+  localparam int          C_FIRST_READ = 27;
+  localparam int          C_FORWARD = C_FIRST_READ + 3 * HELD_READS;
+
+  int     c_gap = 0;
+  int     c_idle_edge = C_FORWARD + 24;
+  longint c_push_ps = -1;
+  longint c_arrival_ps [2];
+  longint c_latency_ps [2];
+  int     c_cases = 0;
+  int     c_data = 0;
+  int     c_error = 0;
+  int     c_wrong = 0;
+  int     c_first_data = 0;
+
+  // Calibration only: the push into entry 3 and the read pointer at that edge
+  bit         c_watch = 0;
+  logic [3:0] c_read_at_push = '0;
+
+  always @(posedge dut.\u_ring.u_response_fifo.wr_count[2]$_DFFE_PN0P_ .Q) begin
+    if (c_watch && c_push_ps < 0) begin
+      c_push_ps = clk_edge_ps - case_ps;
+      c_read_at_push = {dut.\u_ring.u_response_fifo.rd_count[3]$_DFFE_PN0P_ .Q,
+                        dut.\u_ring.u_response_fifo.rd_count[2]$_DFFE_PN0P_ .Q,
+                        dut.\u_ring.u_response_fifo.rd_count[1]$_DFFE_PN0P_ .Q,
+                        dut.\u_ring.u_response_fifo.rd_count[0]$_DFFE_PN0P_ .Q};
+      if (now_ps() - clk_edge_ps >= 13333) begin
+        fail($sformatf("response FIFO pointer changed %s ns after the clk edge", ns(now_ps() - clk_edge_ps)));
+      end
+    end
+  end
+
+  task automatic case_c(bit reset_on, longint offset_ps, output string signature);
+    int tags [HELD_READS];
+    int promised_tag;
+    int after_tag;
+    int first_edge;
+    start_case();
+    if (reset_on) begin
+      fork
+        fall_clk_reset_at(case_ps + c_push_ps + offset_ps);
+      join_none
+    end
+    write(C_ADDR[1], C_VALUE[1], 12);
+    write(C_ADDR[2], C_VALUE[2], 15);
+    write(C_ADDR[3], C_VALUE[3], 18);
+    write(CTRL_ADDR, 32'd1, 21);
+    write(CTRL_ADDR, 32'd1, 24);
+    for (int i = 0; i < HELD_READS; i++) begin
+      read(C_ADDR[i], C_VALUE[i], C_VALUE[i], reset_on, C_FIRST_READ + c_gap + 3 * i, tags[i]);
+    end
+    forward(C_FORWARD + c_gap, (c_idle_edge - C_FORWARD - c_gap) / 3);
+
+    // Release, then the first access that the interface promises
+    if (reset_on) begin
+      wait_edge(c_idle_edge + 7);
+      wait_ps(10000);
+      if (rst_n !== 1'b0) begin
+        fail("rst_n did not fall before its release");
+      end
+      rst_n = 1'b1;
+      read(10'h000, ID_VALUE, ID_VALUE, 0, c_idle_edge + 12, promised_tag);
+      read(C_ADDR[1], 32'd0, 32'd0, 0, c_idle_edge + 15, after_tag);
+    end
+    wait_answers(c_idle_edge + 60);
+
+    // One letter per held read: data, error, wrong word or none
+    signature = "";
+    foreach (tags[i]) begin
+      if (!outcome.exists(tags[i])) begin
+        signature = {signature, "-"};
+      end else if (outcome_wrong.exists(tags[i])) begin
+        signature = {signature, "W"};
+      end else begin
+        signature = {signature, outcome[tags[i]] == "data" ? "D" : "E"};
+      end
+    end
+    if (outcome.exists(tags[0])) begin
+      first_edge = outcome_edge[tags[0]] - c_idle_edge;
+      signature = $sformatf("%s, first at E%s%0d", signature, first_edge < 0 ? "-" : "+",
+                            first_edge < 0 ? -first_edge : first_edge);
+    end
+    if (reset_on) begin
+      c_cases++;
+      foreach (tags[i]) begin
+        if (!outcome.exists(tags[i])) begin
+          continue;
+        end
+        if (outcome_wrong.exists(tags[i])) begin
+          c_wrong++;
+        end else if (outcome[tags[i]] == "data") begin
+          c_data++;
+          c_first_data += (i == 0);
+        end else begin
+          c_error++;
+        end
+      end
+    end
+  endtask
+
+  // Sweep D: ring_rst_n around the ring_clk edge that pushes a request behind an untaken one
+  // Refused STARTs keep the register side in its configuration check while the write of SPAN[0] waits in
+  // entry 0 of the request FIFO and the write of CH_RANGE[1] is pushed into entry 1. One to three STARTs
+  // are used, whichever makes the register side take entry 0 within two clk edges of that push, before it
+  // can see the ring reset.
+  localparam int          D_VICTIM = 2;
+  localparam int          D_TEST = 6;
+  localparam logic [31:0] D_TEST_NEW = 32'h0456_0123;
+  localparam int          D_VICTIM_HEADER = 36;
+
+  int     d_starts = 1;
+  int     d_test_header = D_VICTIM_HEADER + 3;
+  longint d_arrival_ps [2];
+  longint d_latency_ps [2];
+  int     d_cases = 0;
+  int     d_victim [3] = '{0, 0, 0};
+  int     d_test [3] = '{0, 0, 0};
+  int     d_unread = 0;
+  int     d_others = 0;
+  int     d_skipped = 0;
+
+  // Calibration only: the register side's takes and the request pointers at the push
+  bit         d_watch = 0;
+  longint     d_takes [$];
+  logic [5:0] d_pointers [2];
+
+  always @(posedge dut.\u_regs.state[0]$_DFFE_PN0P_ .Q) begin
+    if (d_watch) begin
+      d_takes.push_back(clk_edge_ps - case_ps);
+    end
+  end
+
+  function automatic logic [5:0] request_pointers();
+    return {dut.\u_ring.u_request_fifo.wr_count[2]$_DFFE_PN0P_ .Q,
+            dut.\u_ring.u_request_fifo.wr_count[1]$_DFFE_PN0P_ .Q,
+            dut.\u_ring.u_request_fifo.wr_count[0]$_DFFE_PN0P_ .Q,
+            dut.\u_ring.u_request_fifo.rd_count[2]$_DFFE_PN0P_ .Q,
+            dut.\u_ring.u_request_fifo.rd_count[1]$_DFFE_PN0P_ .Q,
+            dut.\u_ring.u_request_fifo.rd_count[0]$_DFFE_PN0P_ .Q};
+  endfunction
+
+  function automatic string register_state(int tag, logic [31:0] old_value, logic [31:0] new_value);
+    if (!outcome_data.exists(tag)) begin
+      return "no readback";
+    end
+    if (outcome_data[tag] === old_value) begin
+      return "old";
+    end
+    if (outcome_data[tag] === new_value) begin
+      return "new";
+    end
+    return "corrupt";
+  endfunction
+
+  task automatic case_d(bit reset_on, longint offset_ps, output string signature);
+    int          tags [REGS];
+    int          id_tag;
+    int          push_edge;
+    int          others;
+    logic [31:0] old [REGS];
+    string       victim;
+    string       test;
+    start_case();
+    push_edge = d_test_header + 2;
+    if (reset_on) begin
+      fork
+        fall_ring_reset_at(case_ps + push_edge * RING_PS + offset_ps);
+      join_none
+    end else if (d_watch) begin
+      fork
+        begin
+          wait_edge(push_edge);
+          d_pointers[0] = request_pointers();
+          wait_ps(6000);
+          d_pointers[1] = request_pointers();
+        end
+      join_none
+    end
+
+    // Eight writes, so that the write under test lands in entry 0 and the next one in entry 1
+    foreach (old[i]) begin
+      old[i] = 32'd0;
+    end
+    for (int i = 0; i < 8 - d_starts; i++) begin
+      write(REG_ADDR[SETUP_ORDER[i]], REG_VALUE[SETUP_ORDER[i]], 12 + 3 * i);
+      old[SETUP_ORDER[i]] = REG_VALUE[SETUP_ORDER[i]];
+    end
+    for (int i = 8 - d_starts; i < 8; i++) begin
+      write(CTRL_ADDR, 32'd1, 12 + 3 * i);
+    end
+    write(REG_ADDR[D_VICTIM], TARGET_NEW, D_VICTIM_HEADER);
+    write(REG_ADDR[D_TEST], D_TEST_NEW, d_test_header);
+
+    // Release, then read every register back from the first edge that the stop takes
+    wait_edge(push_edge + 8);
+    wait_ps(10000);
+    if (reset_on) begin
+      if (ring_rst_n !== 1'b0) begin
+        fail("ring_rst_n did not fall before its release");
+      end
+      ring_rst_n = 1'b1;
+    end
+    read(10'h000, ID_VALUE, ID_VALUE, 0, push_edge + 11, id_tag);
+    for (int i = 0; i < REGS; i++) begin
+      if (i == D_VICTIM) begin
+        read(REG_ADDR[i], old[i], TARGET_NEW, 0, 0, tags[i]);
+      end else if (i == D_TEST) begin
+        read(REG_ADDR[i], old[i], D_TEST_NEW, 0, 0, tags[i]);
+      end else begin
+        read(REG_ADDR[i], old[i], old[i], 0, 0, tags[i]);
+      end
+    end
+    wait_answers(last_header + 60);
+
+    victim = register_state(tags[D_VICTIM], old[D_VICTIM], TARGET_NEW);
+    test = register_state(tags[D_TEST], old[D_TEST], D_TEST_NEW);
+    others = 0;
+    for (int i = 0; i < REGS; i++) begin
+      if (i != D_VICTIM && i != D_TEST && outcome_data.exists(tags[i]) && outcome_data[tags[i]] !== old[i]) begin
+        others++;
+      end
+    end
+    signature = $sformatf("SPAN[0] %s, CH_RANGE[1] %s", victim, test);
+    if (others > 0) begin
+      signature = $sformatf("%s, %0d other registers changed", signature, others);
+    end
+    if (reset_on) begin
+      d_cases++;
+      if (victim == "no readback" || test == "no readback") begin
+        d_unread++;
+      end else begin
+        d_victim[victim == "old" ? 0 : victim == "new" ? 1 : 2]++;
+        d_test[test == "old" ? 0 : test == "new" ? 1 : 2]++;
+      end
+      d_others += (others > 0);
+      d_skipped += (victim == "old" && test == "new");
+    end
+  endtask
+
+  // Reset arrival at the write pointers and clock latency at the storage of both FIFOs
+  int     reach_fifo = 0;
+  longint reach_from_ps = 0;
+  longint reach_ps [2];
+  longint source_ps = -1;
+  longint store_latency_ps [2][2];
+
+  function automatic void reached(int fifo);
+    if (reach_fifo == fifo) begin
+      if (reach_ps[0] < 0) begin
+        reach_ps[0] = now_ps() - reach_from_ps;
+      end
+      reach_ps[1] = now_ps() - reach_from_ps;
+    end
+  endfunction
+
+  always @(negedge dut.\u_ring.u_response_fifo.wr_count[0]$_DFFE_PN0P_ .RESET_B or
+           negedge dut.\u_ring.u_response_fifo.wr_count[1]$_DFFE_PN0P_ .RESET_B or
+           negedge dut.\u_ring.u_response_fifo.wr_count[2]$_DFFE_PN0P_ .RESET_B or
+           negedge dut.\u_ring.u_response_fifo.wr_count[3]$_DFFE_PN0P_ .RESET_B) begin
+    reached(1);
+  end
+
+  always @(negedge dut.\u_ring.u_request_fifo.wr_count[0]$_DFFE_PN0P_ .RESET_B or
+           negedge dut.\u_ring.u_request_fifo.wr_count[1]$_DFFE_PN0P_ .RESET_B or
+           negedge dut.\u_ring.u_request_fifo.wr_count[2]$_DFFE_PN0P_ .RESET_B) begin
+    reached(2);
+  end
+
+  // Flops that end a push: the register side's state, and the ring side's framing and link state
+  always @(negedge dut.\u_regs.state[0]$_DFFE_PN0P_ .RESET_B or negedge dut.\u_regs.state[1]$_DFFE_PN0P_ .RESET_B) begin
+    if (reach_fifo == 1 && source_ps < 0) begin
+      source_ps = now_ps() - reach_from_ps;
+    end
+  end
+
+  always @(negedge dut.\u_ring.beat_pos[1]$_DFFE_PN0P_ .RESET_B or negedge dut.\u_ring.packet_local$_DFFE_PN0P_ .RESET_B or
+           negedge dut.\u_ring.u_link_sync.q$_DFF_PN0_ .RESET_B) begin
+    if (reach_fifo == 2 && source_ps < 0) begin
+      source_ps = now_ps() - reach_from_ps;
+    end
+  end
+
+  always @(posedge dut.\u_ring.u_response_fifo.entry[0][0]$_DFFE_PP_ .CLK) begin
+    store_latency_ps[0][0] = now_ps() - clk_edge_ps;
+  end
+
+  always @(posedge dut.\u_ring.u_response_fifo.entry[3][32]$_DFFE_PP_ .CLK) begin
+    store_latency_ps[0][1] = now_ps() - clk_edge_ps;
+  end
+
+  always @(posedge dut.\u_ring.u_request_fifo.entry[0][0]$_DFFE_PP_ .CLK) begin
+    store_latency_ps[1][0] = now_ps() - ring_edge_ps;
+  end
+
+  always @(posedge dut.\u_ring.u_request_fifo.entry[1][42]$_DFFE_PP_ .CLK) begin
+    store_latency_ps[1][1] = now_ps() - ring_edge_ps;
+  end
+
+  // Drop rst_n or ring_rst_n between edges and time it to the FIFO's write pointer
+  task automatic probe_fifo(bit ring, output longint arrival [2], output longint latency [2], output longint source);
+    wait_edge(case_edges() + 2);
+    wait_ps(ring ? 20000 : 3000);
+    reach_ps = '{-1, -1};
+    source_ps = -1;
+    reach_from_ps = now_ps();
+    reach_fifo = ring ? 2 : 1;
+    if (ring) begin
+      ring_rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+    end
+    wait_edge(case_edges() + 1);
+    wait_ps(15000);
+    reach_fifo = 0;
+    arrival = reach_ps;
+    latency = store_latency_ps[ring];
+    source = source_ps;
+    if (reach_ps[0] < 0 || source_ps < 0) begin
+      fail($sformatf("%s never reached the write side of the %s FIFO", ring ? "ring_rst_n" : "rst_n",
+                     ring ? "request" : "response"));
+    end
+  endtask
+
   // Offsets of one sweep
   // The fine window covers the offsets at which the reset reaches the probed flop within early_ps before to
   // late_ps after its clock edge. The early side is the wider one because the flops behind the probed one
@@ -749,11 +1131,12 @@ module tb_gate_reset;
   endtask
 
   task automatic run_case(int kind, longint offset_ps, output string signature);
-    if (kind == 0) begin
-      case_a(1, offset_ps, signature);
-    end else begin
-      case_b(kind == 2, 1, offset_ps, signature);
-    end
+    case (kind)
+      0: case_a(1, offset_ps, signature);
+      1, 2: case_b(kind == 2, 1, offset_ps, signature);
+      3: case_c(1, offset_ps, signature);
+      default: case_d(1, offset_ps, signature);
+    endcase
     if (case_errors > 0) begin
       signature = $sformatf("%s, %0d errors", signature, case_errors);
     end
@@ -762,6 +1145,7 @@ module tb_gate_reset;
   task automatic sweep_a();
     string  signature;
     longint meet;
+    $display("gate reset: sweep A starts at %s ns", ns(now_ps()));
     case_a(0, 0, signature);
     $display("gate reset: case %0d, calibration: held read answered with %s, response starts at ring_clk edge %0d",
              cases, signature, held_edge);
@@ -783,6 +1167,7 @@ module tb_gate_reset;
     string  name;
     longint meet;
     name = read_test ? "sweep B read" : "sweep B write";
+    $display("gate reset: %s starts at %s ns", name, ns(now_ps()));
     case_b(read_test, 0, 0, signature);
     $display("gate reset: case %0d, calibration of %s: %s, register side takes the request at %s ns into the case",
              cases, name, signature, ns(b_take_ps[read_test]));
@@ -802,6 +1187,120 @@ module tb_gate_reset;
           meet + late_ps);
   endtask
 
+  // Calibrate until the ring goes idle at the first ring_clk edge after the fourth push. The reads move
+  // with the gap that keeps the packets for another stop whole, which may move the push.
+  task automatic sweep_c();
+    string  signature;
+    longint meet;
+    longint source;
+    int     idle_edge;
+    int     gap;
+    bit     ready;
+    $display("gate reset: sweep C starts at %s ns", ns(now_ps()));
+    c_gap = 0;
+    c_idle_edge = C_FORWARD + 24;
+    ready = 0;
+    for (int pass = 1; pass <= 3 && !ready; pass++) begin
+      c_push_ps = -1;
+      c_watch = 1;
+      case_c(0, 0, signature);
+      c_watch = 0;
+      if (c_push_ps < 0) begin
+        fail("calibration of sweep C saw no push into entry 3 of the response FIFO");
+        return;
+      end
+      idle_edge = int'(c_push_ps / RING_PS) + 1;
+      gap = (idle_edge - C_FORWARD) % 3;
+      $display("gate reset: case %0d, calibration %0d of sweep C: %s with the ring idle from edge %0d, entry 3 pushed at %s ns into the case with the read pointer at %0d",
+               cases, pass, signature, c_idle_edge, ns(c_push_ps), c_read_at_push);
+      if (idle_edge - gap < C_FORWARD) begin
+        fail($sformatf("calibration of sweep C found the push at %s ns, before the reads have passed",
+                       ns(c_push_ps)));
+        return;
+      end
+      ready = (idle_edge == c_idle_edge && gap == c_gap && signature == "DDDD, first at E+0" &&
+               c_read_at_push == 4'd0);
+      c_idle_edge = idle_edge;
+      c_gap = gap;
+    end
+    if (!ready) begin
+      fail("calibration of sweep C found no stable push with entry 0 held");
+      return;
+    end
+    $display("gate reset: sweep C, entry 0 still holds its answer when entry 3 is pushed at %s ns, and leaves at the next ring_clk edge %s ns later",
+             ns(c_push_ps), ns(c_idle_edge * RING_PS - c_push_ps));
+
+    probe_fifo(0, c_arrival_ps, c_latency_ps, source);
+    meet = c_latency_ps[0] - c_arrival_ps[0];
+    $display("gate reset: rst_n reaches the register side's state %s ns and the response FIFO's write pointer %s to %s ns after the pin, clk its storage %s to %s ns after its pin",
+             ns(source), ns(c_arrival_ps[0]), ns(c_arrival_ps[1]), ns(c_latency_ps[0] < c_latency_ps[1] ? c_latency_ps[0] : c_latency_ps[1]),
+             ns(c_latency_ps[0] < c_latency_ps[1] ? c_latency_ps[1] : c_latency_ps[0]));
+    $display("gate reset: sweep C, rst_n meets the clk edge at offset %s ns, fine window %s to %s ns in %0d ps steps",
+             ns(meet), ns(meet - early_ps), ns(meet + late_ps), fine_ps);
+    sweep("sweep C", 3, meet - (early_ps - late_ps) / 2, 13333, coarse_b_ps, meet - early_ps, meet + late_ps);
+  endtask
+
+  task automatic sweep_d();
+    string  signature;
+    longint meet;
+    longint source;
+    longint take;
+    longint lag;
+    int     push_edge;
+    bit     ready;
+    $display("gate reset: sweep D starts at %s ns", ns(now_ps()));
+    d_starts = 1;
+    d_test_header = D_VICTIM_HEADER + 3;
+    ready = 0;
+    for (int pass = 1; pass <= 6 && !ready; pass++) begin
+      d_takes.delete();
+      d_pointers = '{6'bx, 6'bx};
+      d_watch = 1;
+      case_d(0, 0, signature);
+      d_watch = 0;
+      if (d_takes.size() < 10) begin
+        fail($sformatf("calibration of sweep D saw the register side take %0d requests of 10", d_takes.size()));
+        return;
+      end
+      take = d_takes[8];
+      push_edge = int'((take - 1) / RING_PS);
+      lag = take - push_edge * RING_PS;
+      $display("gate reset: case %0d, calibration %0d of sweep D: %s with %0d STARTs, request pushed at edge %0d, entry 0 taken at %s ns into the case, %s ns after edge %0d",
+               cases, pass, signature, d_starts, d_test_header + 2, ns(take), ns(lag), push_edge);
+      if (lag > 2 * 13334) begin
+        if (d_starts == 3) begin
+          fail("calibration of sweep D found no START count that takes entry 0 within two clk edges of a push");
+          return;
+        end
+        d_starts++;
+        continue;
+      end
+      if (push_edge - 2 < D_VICTIM_HEADER + 3) begin
+        fail($sformatf("calibration of sweep D cannot push the request at edge %0d", push_edge));
+        return;
+      end
+      // Pointers are write count then read count, three bits each: 1 and 0 before the push, 2 and 0 after
+      ready = (push_edge - 2 == d_test_header && signature == "SPAN[0] new, CH_RANGE[1] new" &&
+               d_pointers[0] === 6'o10 && d_pointers[1] === 6'o20);
+      d_test_header = push_edge - 2;
+    end
+    if (!ready) begin
+      fail("calibration of sweep D found no push with entry 0 untaken");
+      return;
+    end
+    $display("gate reset: sweep D, entry 0 holds an untaken write when entry 1 is pushed at edge %0d, and is taken %s ns later",
+             d_test_header + 2, ns(lag));
+
+    probe_fifo(1, d_arrival_ps, d_latency_ps, source);
+    meet = d_latency_ps[0] - d_arrival_ps[0];
+    $display("gate reset: ring_rst_n reaches the ring side's framing and link flops %s ns and the request FIFO's write pointer %s to %s ns after the pin, ring_clk its storage %s to %s ns after its pin",
+             ns(source), ns(d_arrival_ps[0]), ns(d_arrival_ps[1]), ns(d_latency_ps[0] < d_latency_ps[1] ? d_latency_ps[0] : d_latency_ps[1]),
+             ns(d_latency_ps[0] < d_latency_ps[1] ? d_latency_ps[1] : d_latency_ps[0]));
+    $display("gate reset: sweep D, ring_rst_n meets the ring_clk edge at offset %s ns, fine window %s to %s ns in %0d ps steps",
+             ns(meet), ns(meet - early_ps), ns(meet + late_ps), fine_ps);
+    sweep("sweep D", 4, meet - (early_ps - late_ps) / 2, RING_PS, coarse_a_ps, meet - early_ps, meet + late_ps);
+  endtask
+
   initial begin
     void'($value$plusargs("coarse_a_ps=%d", coarse_a_ps));
     void'($value$plusargs("coarse_b_ps=%d", coarse_b_ps));
@@ -817,6 +1316,8 @@ module tb_gate_reset;
         "a": sweep_a();
         "w": sweep_b(0);
         "r": sweep_b(1);
+        "c": sweep_c();
+        "d": sweep_d();
         default: fail($sformatf("unknown sweep %s", sweeps.substr(i, i)));
       endcase
     end
@@ -826,6 +1327,13 @@ module tb_gate_reset;
     $display("gate reset: sweep B write, SPAN[0] old in %0d cases and new in %0d of %0d", b_old[0], b_new[0],
              b_cases[0]);
     $display("gate reset: sweep B read, SPAN[0] old in %0d of %0d cases", b_old[1], b_cases[1]);
+    $display("gate reset: sweep C, held reads answered with data %0d, with an error %0d, with a wrong word %0d, in %0d cases (read 0 with data in %0d)",
+             c_data, c_error, c_wrong, c_cases, c_first_data);
+    $display("gate reset: sweep D, SPAN[0] old %0d, new %0d, corrupt %0d, CH_RANGE[1] old %0d, new %0d, corrupt %0d, not read back in %0d, other registers changed in %0d, of %0d cases",
+             d_victim[0], d_victim[1], d_victim[2], d_test[0], d_test[1], d_test[2], d_unread, d_others, d_cases);
+    if (d_skipped > 0) begin
+      $display("gate reset: sweep D, CH_RANGE[1] written without SPAN[0] in %0d cases", d_skipped);
+    end
     if (errors != 0) begin
       $display("gate reset: first error %s", first_error);
     end
@@ -834,7 +1342,7 @@ module tb_gate_reset;
   end
 
   initial begin
-    #20_000_000;
+    #40_000_000;
     fail("watchdog expired");
     $display("gate reset: first error %s", first_error);
     $display("gate reset: stopped by the watchdog, %0d cases, %0d errors", cases, errors);
