@@ -273,7 +273,10 @@ about 21 ns left on the 40 ns ring clock.
 Only ``lo_req``, ``rd_valid``, the flags, ``ring_out_valid`` and
 ``ring_out_first`` are reset. Data, index and span outputs keep their
 value, so an asynchronous reset withdraws a valid signal but never changes
-data that a consumer is sampling. Data outputs are unknown until their
+data that a consumer is sampling. The one exception is a ``ring_rst_n``
+fall within the setup time of a ``ring_clk`` edge, which can change
+``ring_out_data`` in the cycle in which ``ring_out_valid`` falls, because
+it also stops the ring stop's clock gate. Data outputs are unknown until their
 first load. ``scan_out`` is tied to 0 in the RTL and is driven by the scan
 chains after their insertion.
 

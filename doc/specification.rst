@@ -98,6 +98,21 @@ the other domain's reset has cleared. A pointer that jumps back to zero is
 not a Gray step, and with two flops a side could read entries that were
 never written.
 
+Each reset is also asserted asynchronously within its own domain, so the
+flops without a reset and the clock gates of that domain can see their
+inputs change within their setup time when the reset falls. In the ring
+stop these are the ``pending_error`` bits, the stop's clock gate, the
+FIFO entry being pushed and, in the ``clk`` domain, the register unit's
+access registers and clock gates. None of them is used before it is
+written again or while its domain is in reset: a ``pending_error`` bit is
+written when its read is queued, ``ring_out_data`` is read only with
+``ring_out_valid``, and the entry being pushed is never shown to the
+other side. One order rests on path delays alone. A reset must end a
+push before it clears that FIFO side's write pointer, or the push writes
+entry 0, which the other side may not have taken yet. In release 1.1 the
+reset reaches the flops that end the push 0.24 to 0.79 ns before the
+write pointers at ff (run v06), and no constraint holds that order.
+
 In scan mode both pins reset both FIFO sides directly, so that the resets
 are controlled from the pins while the chains shift. The ring stop carries
 no register traffic in scan mode: after a reset pulse there, a read can be

@@ -268,3 +268,13 @@ ideal. Area is the standard-cell area without macros.
      -
      -
      - `v05 <v05-ratio-cases.rst>`_
+   * - v06
+     - 7874f75
+     - gate-level reset test with resets across a FIFO push
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - `v06 <v06-gate-reset-push.rst>`_
