@@ -59,6 +59,18 @@ resets and modes). For your chip:
   ``ring_clk`` edge after ``rst_n`` fell, and a write that waits in the
   request FIFO when ``ring_rst_n`` falls may still be carried out
   (*aclr_sem interface*, section Resets).
+- A ``ring_rst_n`` fall within the setup time of a ``ring_clk`` edge can
+  change ``ring_out_data`` in the cycle in which ``ring_out_valid`` falls
+  (both releases). The next stop must qualify the data with
+  ``ring_out_valid``.
+- For gate-level simulation of the chip, ``make eco-ring-sdf`` writes
+  delay files of both releases' layouts at ss_100C_1v60 and ff_n40C_1v95
+  (build/eco/ring_reset/gatesim/, ``r11`` for release 1.1 of revision A,
+  ``r11b`` for revision B), each from its own session with the reset
+  arcs included. Keep the flops of the synchronizer instances
+  (``aclr_sync`` and ``aclr_reset_sync``) from turning a timing-check
+  violation into an unknown, as ``make eco-ring-gatesim`` does, because
+  their first stages sample asynchronous inputs by design.
 
 
 Hand-off views
