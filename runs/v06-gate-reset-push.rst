@@ -129,6 +129,20 @@ entry 0 was overwritten; in release 1.1 the smallest margin is 0.24 ns,
 on the request FIFO of revision B. A new layout of the ring stop can
 change it either way, so the README lists it as open.
 
+A second clock phase
+====================
+
+The same eight runs with the ``clk`` edges 11 ns after the ``ring_clk``
+edges (``run_all.sh ... +clk_phase_ps=11000``, two at a time, 1,128 s)
+gave the same sweep outcomes in release 1.1: every held read of sweep A
+answered with data, sweeps B whole, sweep C 627 answers with data, 1,881
+errors and no wrong word, sweep D no corrupted register, and no
+testbench error in any run. At this phase sweeps A and B gave no
+violation outside the synchronizers, so the first refused violations
+were those of sweep C at the ``clk`` reset (``u_regs.access_*`` and the
+register unit's clock gates). Release 1.0 failed all four runs again,
+with 98 and 34 violations on ``u_response_fifo.entry[0]`` in revision A.
+
 Not covered
 ===========
 
@@ -138,5 +152,5 @@ Not covered
   out in place of the SPAN[0] write) counts as a legal outcome of the
   register check; the test counts it separately, and it was 0 in every
   run.
-- The caveats of run v04 hold: one clock phase, minimum or maximum delays
-  of one corner, and no metastability.
+- The caveats of run v04 hold: two clock phases only, minimum or maximum
+  delays of one corner, and no metastability.
