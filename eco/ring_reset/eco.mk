@@ -196,23 +196,28 @@ eco-ring-checks-b: eco-ring-b eco-ring-a
 	echo "eco-ring-checks-b: all passed"
 
 # Both ECO layouts from a clean build, the sign-off of each, side by side at half the threads each, and the own
-# checks meanwhile; every check runs, and any failure fails the target at the end
+# checks and the gate-level reset test meanwhile; every check runs, and any failure fails the target at the end
 ECO_SIGNOFF_JOBS ?= 4
 eco-ring-signoff:
 	rm -rf $(ECO_BUILD) build/signoff/eco_a build/signoff/eco_b
 	$(MAKE) eco-ring THREADS=$(THREADS)
+	$(MAKE) eco-ring-sdf THREADS=$(THREADS)
 	@mkdir -p build/signoff
 	@failed=""; \
 	signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco_a -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) \
 	  > build/signoff/eco_a.log 2>&1 & a=$$!; \
 	signoff run signoff/$(TOP)_revb_eco.toml --out build/signoff/eco_b -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) \
 	  > build/signoff/eco_b.log 2>&1 & b=$$!; \
+	bash $(ECO_DIR)/gatesim/run_all.sh -j 1 --sdf $(ECO_GATESIM) build $(ECO_GATESIM)/runs \
+	  > build/signoff/eco_gatesim.log 2>&1 & g=$$!; \
 	$(MAKE) eco-ring-test || failed="$$failed eco-ring-test"; \
 	$(MAKE) eco-ring-mutant-proof || failed="$$failed eco-ring-mutant-proof"; \
 	$(MAKE) eco-ring-checks-a THREADS=2 || failed="$$failed checks-a"; \
 	$(MAKE) eco-ring-checks-b THREADS=2 || failed="$$failed checks-b"; \
 	wait $$a || failed="$$failed sign-off-a"; \
 	wait $$b || failed="$$failed sign-off-b"; \
+	wait $$g || failed="$$failed eco-ring-gatesim"; \
 	tail -n 1 build/signoff/eco_a.log build/signoff/eco_b.log; \
+	sed -n '/^run /,/^$$/p' build/signoff/eco_gatesim.log | cut -c 1-120; \
 	if [ -n "$$failed" ]; then echo "make eco-ring-signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make eco-ring-signoff: all passed"
