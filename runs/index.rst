@@ -278,3 +278,14 @@ ideal. Area is the standard-cell area without macros.
      -
      -
      - `v06 <v06-gate-reset-push.rst>`_
+   * - s09
+     - 22d80c1
+     - release 1.1 by ``make eco-ring-signoff`` with the gate-level reset
+       test, both revisions
+     - +1.074 (A), +0.712 (B) func
+     - 0
+     - +0.099 (A), +0.093 (B) (ff)
+     -
+     - 0
+     - 605,617 (A), 609,726 (B)
+     - `s09 <s09-signoff-eco-gatesim.rst>`_
