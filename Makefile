@@ -218,3 +218,4 @@ clean-flow:
 
 # Release 1.1's ECO
 include eco/ring_reset/eco.mk
+include eco/fifo_order/eco.mk
