@@ -24,6 +24,7 @@ mutants=(
   "index_before_edge|-|wr_index <= wr_count_after[INDEX_BITS-1:0];|wr_index <= wr_count[INDEX_BITS-1:0];"
   "index_unreset|request word|wr_index <= wr_count_after[INDEX_BITS-1:0];|wr_index <= wr_index + INDEX_BITS'(write);"
   "pointer_kept|precondition|      wr_count <= '0;|      wr_count <= wr_count;"
+  "index_ahead|write index|wr_index <= wr_count_after[INDEX_BITS-1:0];|wr_index <= wr_count_after[INDEX_BITS-1:0] + 1'b1;"
   "index_on_reset|write address|  always_ff @(posedge wr_clk) begin
     wr_index|  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) wr_index <= '0; else

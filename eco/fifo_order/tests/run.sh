@@ -54,7 +54,8 @@ for phase in "${phases[@]}"; do
   log=$build/run_phase$phase.log
   echo "fifo order: clk phase $phase ns"
   timeout 120 "$build/obj/tb_fifo_order" +clk_phase="$phase" "$@" 2>&1 | grep -v "^- " > "$log"
-  grep -E "^(\[.*\] fifo order: .*errors$|fifo order|checks|ERROR|PASS|FAIL|first error)" "$log" | head -60
+  grep -E "^(\[.*\] fifo order: .*errors$|fifo order|ERROR|first error)" "$log" | head -60
+  grep -E "^(checks|PASS|FAIL)" "$log"
   if grep -qx "PASS" "$log"; then
     echo "fifo order: clk phase $phase ns passed"
   else

@@ -9,6 +9,9 @@ module fifo_order_check #(
   parameter int WIDTH = 32
 ) (
   input logic             wr_clk,
+  input logic             wr_rst_n,
+  input logic             write,
+  input logic [7:0]       pointer,
   input logic [7:0]       address,
   input logic             gate,
   input logic             rd_clk,
@@ -29,9 +32,11 @@ module fifo_order_check #(
   int               gate_strays = 0;
   int               pops = 0;
   int               shown_changes = 0;
+  int               index_checks = 0;
+  int               index_mismatches = 0;
 
   function automatic void report(string text);
-    if (address_strays + gate_strays + shown_changes <= 4) begin
+    if (address_strays + gate_strays + shown_changes + index_mismatches <= 4) begin
       $display("ERROR at %0.3f ns: %m: %s", $realtime, text);
     end
   endfunction
@@ -39,6 +44,17 @@ module fifo_order_check #(
   always @(posedge wr_clk) begin
     wr_edge_time = $realtime;
     armed = 1;
+  end
+
+  // Every write out of reset goes to the entry that the write pointer names
+  always @(posedge wr_clk) begin
+    if (wr_rst_n === 1'b1 && write === 1'b1) begin
+      index_checks++;
+      if (address !== pointer) begin
+        index_mismatches++;
+        report($sformatf("write to entry %0d while the write pointer names entry %0d", address, pointer));
+      end
+    end
   end
 
   // Address and gate move only at the write clock edge
@@ -88,6 +104,9 @@ bind aclr_async_fifo fifo_order_check #(
   .WIDTH (WIDTH)
 ) u_order_check (
   .wr_clk   (wr_clk),
+  .wr_rst_n (wr_rst_n),
+  .write    (write),
+  .pointer  (8'(wr_count[INDEX_BITS-1:0])),
   .address  (`STORE_ADDRESS),
   .gate     (`STORE_GATE),
   .rd_clk   (rd_clk),
@@ -778,7 +797,8 @@ module tb_fifo_order;
 
   // Totals of the bound checks
   function automatic void bound_totals(string fifo, int address_moves, int address_strays, int gate_moves,
-                                       int gate_strays, int pops, int shown_changes);
+                                       int gate_strays, int pops, int shown_changes, int index_checks,
+                                       int index_mismatches);
     $display("checks: %s FIFO write address moved %0d times at write edges and %0d times between, full gate %0d and %0d; %0d words popped, %0d shown words changed",
              fifo, address_moves, address_strays, gate_moves, gate_strays, pops, shown_changes);
     if (address_strays > 0) begin
@@ -787,6 +807,12 @@ module tb_fifo_order;
     end
     if (gate_strays > 0) begin
       fail("full gate", $sformatf("%s FIFO full gate moved %0d times between write edges", fifo, gate_strays));
+    end
+    $display("checks: %s FIFO wrote %0d times out of reset, %0d times away from the write pointer's entry", fifo,
+             index_checks, index_mismatches);
+    if (index_mismatches > 0) begin
+      fail("write index", $sformatf("%s FIFO wrote %0d times away from the write pointer's entry", fifo,
+                                    index_mismatches));
     end
     if (shown_changes > 0) begin
       fail("shown word", $sformatf("%s FIFO changed %0d words that its read side showed", fifo, shown_changes));
@@ -817,11 +843,13 @@ module tb_fifo_order;
     bound_totals("request", u_ring.u_request_fifo.u_order_check.address_moves,
                  u_ring.u_request_fifo.u_order_check.address_strays, u_ring.u_request_fifo.u_order_check.gate_moves,
                  u_ring.u_request_fifo.u_order_check.gate_strays, u_ring.u_request_fifo.u_order_check.pops,
-                 u_ring.u_request_fifo.u_order_check.shown_changes);
+                 u_ring.u_request_fifo.u_order_check.shown_changes, u_ring.u_request_fifo.u_order_check.index_checks,
+                 u_ring.u_request_fifo.u_order_check.index_mismatches);
     bound_totals("response", u_ring.u_response_fifo.u_order_check.address_moves,
                  u_ring.u_response_fifo.u_order_check.address_strays, u_ring.u_response_fifo.u_order_check.gate_moves,
                  u_ring.u_response_fifo.u_order_check.gate_strays, u_ring.u_response_fifo.u_order_check.pops,
-                 u_ring.u_response_fifo.u_order_check.shown_changes);
+                 u_ring.u_response_fifo.u_order_check.shown_changes, u_ring.u_response_fifo.u_order_check.index_checks,
+                 u_ring.u_response_fifo.u_order_check.index_mismatches);
     $display("checks: %0d cases, %0d writes taken, %0d responses with data, %0d with an error, %0d wrong words",
              cases, words_taken, data_responses, error_responses, wrong_words);
     foreach (names[i]) begin
