@@ -205,3 +205,40 @@ eco-order-gatesim: $(ECO_GATESIM_SDFS) $(ORDER_GATESIM_SDFS)
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-order-gatesim: failed:$$failed" >&2; exit 1; fi; \
 	echo "eco-order-gatesim: all passed"
+
+# Picture of revision A's ECO cells in the ring stop, for the README
+ORDER_IMAGE := doc/images/aclr_sem_eco2.png
+eco-order-a: $(ORDER_IMAGE)
+$(ORDER_IMAGE): $(ORDER_BUILD)/a/final/$(TOP).def $(ECO_DIR)/image.tcl
+	@mkdir -p $(dir $@)
+	cat $(ORDER_BUILD)/a/reports/e1_edit.changes.txt $(ORDER_BUILD)/a/reports/e1_clock.changes.txt \
+	  $(ORDER_BUILD)/a/reports/e2_hold.changes.txt $(ORDER_BUILD)/a/reports/13_eco_slew.changes.txt \
+	  > $(ORDER_BUILD)/a/reports/changes.txt
+	FLOW_VIEWS=$(ORDER_BUILD)/a/views IMAGE_DEF=$(ORDER_BUILD)/a/final/$(TOP).def \
+	  IMAGE_CHANGES=$(ORDER_BUILD)/a/reports/changes.txt IMAGE_AREA="1040 1210 1440 1580" IMAGE_RESOLUTION=0.8 \
+	  IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(ECO_DIR)/image.tcl > $(ORDER_BUILD)/a/image_eco.log 2>&1
+
+# Release 1.2 from a clean build: both ECO layouts, both sign-off configurations side by side at half the threads
+# each, and meanwhile the write order and reset tests, the gate-level tests and the own checks of both layouts;
+# every check runs, and any failure fails the target at the end
+ORDER_SIGNOFF_JOBS ?= 4
+eco-order-signoff:
+	rm -rf $(ORDER_BUILD) build/signoff/eco2_a build/signoff/eco2_b
+	$(MAKE) eco-order THREADS=$(THREADS)
+	$(MAKE) eco-ring-sdf eco-order-sdf THREADS=$(THREADS)
+	@mkdir -p build/signoff
+	@failed=""; \
+	signoff run signoff/$(TOP)_eco2.toml --out build/signoff/eco2_a -j $(ORDER_SIGNOFF_JOBS) $(ORDER_SIGNOFF_ARGS) \
+	  > build/signoff/eco2_a.log 2>&1 & a=$$!; \
+	signoff run signoff/$(TOP)_revb_eco2.toml --out build/signoff/eco2_b -j $(ORDER_SIGNOFF_JOBS) $(ORDER_SIGNOFF_ARGS) \
+	  > build/signoff/eco2_b.log 2>&1 & b=$$!; \
+	$(MAKE) eco-order-test || failed="$$failed eco-order-test"; \
+	$(MAKE) eco-order-checks-a THREADS=2 || failed="$$failed checks-a"; \
+	$(MAKE) eco-order-checks-b THREADS=2 || failed="$$failed checks-b"; \
+	$(MAKE) eco-order-gatesim ORDER_GATESIM_JOBS=1 > build/signoff/eco2_gatesim.log 2>&1 || failed="$$failed eco-order-gatesim"; \
+	wait $$a || failed="$$failed sign-off-a"; \
+	wait $$b || failed="$$failed sign-off-b"; \
+	tail -n 1 build/signoff/eco2_a.log build/signoff/eco2_b.log; \
+	grep -E '^(r12|eco-order-gatesim|fifo order gate: release)' build/signoff/eco2_gatesim.log; \
+	if [ -n "$$failed" ]; then echo "make eco-order-signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make eco-order-signoff: all passed"
