@@ -104,6 +104,4 @@ route_changes e1_clock
 write_changes e1_clock {} {} $released {}
 write_touched e1_clock [touched_nets $touched $released]
 report_corner e1_clock slow
-report_checks -through [get_pins clkbuf_eco_leaf_clk/X] -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
-  > $reports/e1_clock.leaf.rpt
 save_stage e1_clock

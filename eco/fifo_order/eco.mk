@@ -165,7 +165,8 @@ ORDER_GATESIM_SDFS := $(foreach layout,$(ORDER_GATESIM_LAYOUTS),$(foreach corner
 eco-order-sdf: $(ORDER_GATESIM_SDFS)
 
 # The write order test: it must fail on release 1.1's sources and pass on release 1.2's, its checks must catch
-# the broken copies, and the reset-crossing test of release 1.1 must keep passing at every clock ratio; CI runs it
+# the broken copies, and the reset-crossing test and the proof of mutant 96 of release 1.1 must keep passing on
+# release 1.2's sources; CI runs it
 ci: eco-order-test
 eco-order-test: $(ECO_RTL_FILES) $(ORDER_RTL_FILES)
 	@mkdir -p $(ORDER_BUILD)
@@ -177,19 +178,19 @@ eco-order-test: $(ECO_RTL_FILES) $(ORDER_RTL_FILES)
 	bash $(ORDER_DIR)/tests/run.sh $(ORDER_RTL) $(ORDER_BUILD)/test_patch | tee $(ORDER_BUILD)/test_patch.log | tail -3
 	bash $(ORDER_DIR)/tests/mutants.sh $(ORDER_RTL) $(ORDER_BUILD)/test_mutants | tee $(ORDER_BUILD)/test_mutants.log | tail -3
 	bash $(ECO_DIR)/tests/run.sh $(ORDER_RTL) $(ORDER_BUILD)/test_ring_reset | tee $(ORDER_BUILD)/test_ring_reset.log | tail -2
+	bash $(ECO_DIR)/tests/mutant_proof.sh $(ORDER_RTL) $(ORDER_BUILD)/mutant_proof | tail -1
 	@echo "eco-order-test: passes on release 1.2"
 
-# The gate-level tests with routed delays: the late-reset sweeps must fail on release 1.1 and pass on 1.2; the
-# reset test of release 1.1 runs on the 1.2 layouts as it is, and its verdict is printed as it comes
+# The gate-level tests with routed delays: the late-reset sweeps must fail on release 1.1 and pass on 1.2, which
+# the driver checks for each release; the reset test of release 1.1 runs on the 1.2 layouts as it is, and its
+# verdict is printed as it comes
 .PHONY: eco-order-gatesim
 ORDER_GATESIM_JOBS ?= 2
 eco-order-gatesim: $(ECO_GATESIM_SDFS) $(ORDER_GATESIM_SDFS)
 	rm -rf $(ORDER_GATESIM)/late_release $(ORDER_GATESIM)/late_patch $(ORDER_GATESIM)/reset
 	@failed=""; \
-	if bash $(ORDER_DIR)/gatesim/run_all.sh -j $(ORDER_GATESIM_JOBS) 1.1 build $(ORDER_GATESIM)/late_release \
-	  > $(ORDER_GATESIM)/late_release.log 2>&1; then \
-	  failed="$$failed late-reset-sweeps-pass-on-1.1"; \
-	fi; \
+	bash $(ORDER_DIR)/gatesim/run_all.sh -j $(ORDER_GATESIM_JOBS) 1.1 build $(ORDER_GATESIM)/late_release \
+	  > $(ORDER_GATESIM)/late_release.log 2>&1 || failed="$$failed late-reset-sweeps-1.1"; \
 	tail -1 $(ORDER_GATESIM)/late_release.log; \
 	bash $(ORDER_DIR)/gatesim/run_all.sh -j $(ORDER_GATESIM_JOBS) 1.2 build $(ORDER_GATESIM)/late_patch \
 	  > $(ORDER_GATESIM)/late_patch.log 2>&1 || failed="$$failed late-reset-sweeps-1.2"; \

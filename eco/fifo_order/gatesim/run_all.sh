@@ -85,7 +85,9 @@ for layout in "${layouts[@]}"; do
     echo
     echo "$name $corner: $verdict"
     grep -E '^order: (rst_n|ring_rst_n|sweep|violations)' "$run/verdict.txt" 2>/dev/null | sed 's/^order: /  /'
-    if [ "$release" = 1.1 ] && [ "$verdict" = "FIFO ORDER GATE PASS" ]; then
+    # Release 1.1 must fail by an overwrite, with the reset as late as the delay file makes it
+    if [ "$release" = 1.1 ] && { ! grep -qE 'sweep C gave|sweep D corrupted' <<< "$verdict" ||
+      grep -q 'less than' <<< "$verdict"; }; then
       expected=0
     fi
     if [ "$release" = 1.2 ] && [ "$verdict" != "FIFO ORDER GATE PASS" ]; then
