@@ -31,6 +31,22 @@ aclr_sem_eco,setup_slack_ns,1.07387
 aclr_sem_eco,synth_cells,41489
 aclr_sem_eco,timed_endpoints,51100
 aclr_sem_eco,wire_length_um,2.71441e+06
+aclr_sem_eco2,bench_bin_to_write_cycles,8
+aclr_sem_eco2,bench_cycles_per_bin,1
+aclr_sem_eco2,bench_mapper_cycles_per_point,3
+aclr_sem_eco2,cell_area_um2,605984
+aclr_sem_eco2,core_area_um2,8.22726e+06
+aclr_sem_eco2,die_area_um2,8.3496e+06
+aclr_sem_eco2,excepted_endpoints,6170
+aclr_sem_eco2,exceptions,14
+aclr_sem_eco2,hold_slack_ns,0.099401
+aclr_sem_eco2,max_delays_ns,62.5
+aclr_sem_eco2,period_ns,13.333
+aclr_sem_eco2,power_mw,97.2003
+aclr_sem_eco2,setup_slack_ns,1.07387
+aclr_sem_eco2,synth_cells,41334
+aclr_sem_eco2,timed_endpoints,51128
+aclr_sem_eco2,wire_length_um,2.72299e+06
 aclr_sem_revb,bench_bin_to_write_cycles,8
 aclr_sem_revb,bench_cycles_per_bin,1
 aclr_sem_revb,bench_mapper_cycles_per_point,3
@@ -63,3 +79,19 @@ aclr_sem_revb_eco,setup_slack_ns,0.712316
 aclr_sem_revb_eco,synth_cells,41489
 aclr_sem_revb_eco,timed_endpoints,51396
 aclr_sem_revb_eco,wire_length_um,2.71523e+06
+aclr_sem_revb_eco2,bench_bin_to_write_cycles,8
+aclr_sem_revb_eco2,bench_cycles_per_bin,1
+aclr_sem_revb_eco2,bench_mapper_cycles_per_point,3
+aclr_sem_revb_eco2,cell_area_um2,610095
+aclr_sem_revb_eco2,core_area_um2,7.56018e+06
+aclr_sem_revb_eco2,die_area_um2,7.67634e+06
+aclr_sem_revb_eco2,excepted_endpoints,6170
+aclr_sem_revb_eco2,exceptions,14
+aclr_sem_revb_eco2,hold_slack_ns,0.093125
+aclr_sem_revb_eco2,max_delays_ns,62.5
+aclr_sem_revb_eco2,period_ns,13.333
+aclr_sem_revb_eco2,power_mw,99.0157
+aclr_sem_revb_eco2,setup_slack_ns,0.712316
+aclr_sem_revb_eco2,synth_cells,41334
+aclr_sem_revb_eco2,timed_endpoints,51424
+aclr_sem_revb_eco2,wire_length_um,2.72424e+06
