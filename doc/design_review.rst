@@ -467,3 +467,90 @@ review's findings, and R7 lists the cases that held.
      - none
      - none
      - ring reset test, bench runs reset_clk and reset_ring
+
+Review of the write order (release 1.2)
+=======================================
+
+Release 1.2 addresses each FIFO's storage with ``wr_index`` and gates it
+with ``wr_full``, registers of the write clock that a reset cannot move
+between edges (see *aclr_sem specification*, section Clocks, resets and
+modes). A reader with no part in the change worked from the requirements,
+the reset sections of the specification and interface and the proposed
+patch. The reader simulated the ring reset test with monitors on both
+write sides, directed cases on the FIFO alone in RTL and on a synthesized
+netlist of it, random traffic without resets and one scan-mode case on the
+ring stop. In RTL a reset reaches every flop at once, so the cases of a
+late push held the push high across the write edge after the reset fell.
+Timing-check violations, metastability and stopped clocks were reasoned
+about, not simulated. W1 to W4 are the reader's findings, and W5 lists the
+cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With ``scan_mode`` high, a reset pulse that ends between two write
+       edges lets a push through at an edge inside the pulse, which moves
+       ``wr_index`` but not ``wr_count``. The next push then lands one
+       entry ahead, and the other side takes an older word, so a write
+       can be carried out twice. In the functional mode the push is low at
+       every edge in reset (``link_up``, ``req_valid``), and the monitors
+       counted no push in reset and no index mismatch in about 19,700
+       request and 11,700 response pushes.
+     - low
+     - No RTL change. A gate that blocked the first push after a reset
+       removed the case but delayed the ring side's first push by one
+       edge, and the ring reset test then failed in all 26 runs. The
+       specification's scan-mode paragraph now names the case, and the
+       patch's comment no longer claims that ``wr_index`` follows
+       ``wr_count`` at an edge in reset.
+     - write order test, write index check (every write out of reset
+       goes to the pointer's entry); the scan-mode case is not in a test
+   * - W2
+     - Release 1.1: the reset clears the write pointer before the flops
+       that end the push, with entry 0 shown to the other side, and with
+       the FIFO full after a lap. Entry 0, or the head of the full FIFO,
+       is overwritten. A push that is unknown at that edge left the head
+       unknown in the 1.1 netlist.
+     - high
+     - The change itself. In release 1.2 entry 0 and the head stay whole
+       in every case, and the first push after the reset works.
+     - write order test (fails on 1.1), gate-level late-reset sweeps
+       (fail on 1.1)
+   * - W3
+     - ``wr_index`` and ``wr_full`` load from pointers that the reset
+       clears asynchronously, so at the edge where a reset falls they can
+       see their inputs change within the setup time. The gate-level
+       reset test refuses these violations.
+     - low
+     - No change. Both registers load again on the next edge, which still
+       lies in the reset while the push is low. The specification lists
+       them with the other flops whose inputs a reset can move.
+     - gate-level reset test (verdict recorded as it comes)
+   * - W4
+     - ``wr_full`` takes the read pointer one edge late, so a FIFO reports
+       full one write edge longer than in release 1.1. The request FIFO
+       refused up to 9 more requests a run in the ring reset test's cases
+       that stall the ``clk`` side; at an 80% push rate the throughput
+       fell 13%. A full flag of 0 always had room, and no push was lost.
+     - low
+     - The interface says so. Requests arrive at most once in three
+       ``ring_clk`` edges, so the ring does not see the difference.
+     - write order test, ring reset test
+   * - W5
+     - Held: each reset alone at every phase, overlapping resets, pulses
+       of 1 ns, a second ``rst_n`` 0 to 3 cycles after the first, resets
+       inside a request, the first access after each reset, unknown values
+       of the new registers after power-up (cleared by the first edge in
+       reset), resets while the other clock is stopped, and the crossing
+       rules (only the last synchronizer stage feeds the new logic, and
+       the three-flop margin of release 1.1 is kept).
+     - none
+     - none
+     - ring reset test at all clock ratios, write order test

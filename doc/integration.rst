@@ -73,6 +73,36 @@ resets and modes). For your chip:
   their first stages sample asynchronous inputs by design.
 
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with one more ECO on each revision's routed
+layout: the FIFOs' storage is addressed and gated by registers of the write
+clock, and the ECO registers of the ``clk`` domain get a clock leaf of
+their own (*aclr_sem specification*, section Clocks, resets and modes).
+Nothing changes for your chip but the views:
+
+- Pins, outline and pin order are unchanged; the frozen check of each ECO
+  compares them with the same revision's release 1.1 layout (run s10).
+  The LEF abstract and the pin table are byte-identical to release 1.1's
+  in both revisions.
+- Replace the GDS, netlist, SPEF and both timing models with those of
+  release 1.2 (``make eco-order-views`` writes them to
+  build/eco/fifo_order/a/handoff and b/handoff). Revision B's SDC files
+  are byte-identical to release 1.1's. Those of revision A name
+  ``u_regs.seg_point[6][3]`` in place of ``u_regs.seg_point[7][3]`` as the
+  ``clk`` reference register of the port budgets; every other line is the
+  same.
+- The ``clk`` latencies change by at most 2 ps and those of ``ring_clk``
+  by at most 8 ps; the table in Clocks and resets gives them.
+- At the ring: each FIFO's full flag clears one write-clock edge later than
+  in release 1.1. The request FIFO fills only while the ``clk`` domain does
+  not take requests, so in normal operation you see no difference.
+- ``make eco-order-sdf`` writes delay files of release 1.2's layouts
+  (build/eco/fifo_order/gatesim/, ``r12`` and ``r12b``) in the same way as
+  for release 1.1.
+
+
 Hand-off views
 ==============
 
@@ -194,20 +224,26 @@ register (``min_clock_tree_path``) is the bound for hold.
      - Revision A
      - Revision B
    * - ``clk`` at ss_100C_1v60
-     - 3.476 ns (earliest 3.244), both releases
-     - 3.215 ns (earliest 2.986), both releases
+     - 3.476 ns (earliest 3.244), every release
+     - 3.215 ns (earliest 2.986), every release (2.987 in 1.2)
    * - ``clk`` at ff_n40C_1v95
-     - 1.309 ns (earliest 1.204) in 1.0, 1.310 ns (1.204) in 1.1
-     - 1.210 ns (earliest 1.117) in 1.0, 1.210 ns (1.118) in 1.1
+     - 1.309 ns (earliest 1.204) in 1.0, 1.310 ns (1.204) in 1.1,
+       1.311 ns (1.204) in 1.2
+     - 1.210 ns (earliest 1.117) in 1.0, 1.210 ns (1.118) in 1.1 and 1.2
    * - ``ring_clk`` at ss_100C_1v60
-     - 1.981 ns (earliest 1.956) in 1.0, 1.999 ns (1.937) in 1.1
-     - 1.974 ns (earliest 1.931) in 1.0, 1.987 ns (1.931) in 1.1
+     - 1.981 ns (earliest 1.956) in 1.0, 1.999 ns (1.937) in 1.1,
+       2.007 ns (1.937) in 1.2
+     - 1.974 ns (earliest 1.931) in 1.0, 1.987 ns (1.931) in 1.1,
+       1.994 ns (1.931) in 1.2
    * - ``ring_clk`` at ff_n40C_1v95
-     - 0.749 ns (earliest 0.713) in 1.0, 0.759 ns (0.713) in 1.1
-     - 0.747 ns (earliest 0.705) in 1.0, 0.753 ns (0.705) in 1.1
+     - 0.749 ns (earliest 0.713) in 1.0, 0.759 ns (0.713) in 1.1,
+       0.763 ns (0.713) in 1.2
+     - 0.747 ns (earliest 0.705) in 1.0, 0.753 ns (0.705) in 1.1,
+       0.756 ns (0.705) in 1.2
 
 These are the models' values at zero input slew (run l01 for release 1.0,
-the views of run r03's layouts for release 1.1); at 79 ps of
+the views of run r03's layouts for release 1.1, and of run e03's layouts
+for release 1.2); at 79 ps of
 slew on ``clk`` the ss value of revision A becomes 3.511 ns. The project's
 own clock report gives higher figures for the same layout, 3.53 to 3.80 ns
 for ``clk`` at ss in revision A, because it reports late arrivals as

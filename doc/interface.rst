@@ -448,7 +448,10 @@ set out in *aclr_sem specification*, section Clocks, resets and modes.
 The stop keeps the headers of up to eight unanswered reads, and the
 response FIFO has one entry for each, so the register side never waits to
 return a response. The four-entry request FIFO therefore does not fill
-while the ``clk`` domain runs.
+while the ``clk`` domain runs. Each FIFO's full flag is a register of its write
+clock, so after the other side takes an entry the FIFO still reports full
+until the write-clock edge after the one on which the synchronized read
+pointer moves, one edge later than in release 1.1.
 
 Writes are posted and get no response. A write that finds the request FIFO
 full or the ``clk`` domain in reset is dropped. Every complete read

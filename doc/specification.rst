@@ -98,25 +98,56 @@ the other domain's reset has cleared. A pointer that jumps back to zero is
 not a Gray step, and with two flops a side could read entries that were
 never written.
 
+Each FIFO's storage is written at the address held in ``wr_index`` while
+``wr_full`` is low. Both are registers of the write clock without a reset.
+At every write-clock edge they load the index that ``wr_count`` holds after
+the edge, and whether the write pointer is then one lap ahead of the read
+pointer as the last synchronizer stage showed it before the edge. A reset
+clears ``wr_count`` between two edges but moves neither register, so a push
+that a reset interrupts can write at worst the entry that it was pushing.
+The other side is not shown that entry before its own reset, because the
+pointers cross through three flops. With the FIFO full, ``wr_full`` stays
+high through the reset and no entry is written. The order therefore holds
+for every arrival order of a reset at the pointers and at the flops that end
+the push, at every phase of the write clock, in both FIFOs. Release 1.1
+addressed the storage with ``wr_count`` itself, and entry 0 stayed whole only
+because the reset reached the flops that end the push 0.24 to 0.79 ns before
+the write pointer at ff (run v06).
+
+At every edge where a FIFO side is in reset its push is low: the request
+FIFO's push needs ``link_up``, and the response FIFO's push needs
+``req_valid`` from the request FIFO's ``clk`` side, which has the same reset.
+A side leaves reset only on an edge of its own clock, so ``wr_index`` and
+``wr_full`` load 0 at least once before the first push. Because ``wr_full``
+samples the read pointer one edge late, a write side reports full for one
+more write-clock edge after the other side reads. This costs nothing at the
+ring's request rate.
+
 Each reset is also asserted asynchronously within its own domain, so the
 flops without a reset and the clock gates of that domain can see their
 inputs change within their setup time when the reset falls. In the ring
-stop these are the ``pending_error`` bits, the stop's clock gate, the
-FIFO entry being pushed and, in the ``clk`` domain, the register unit's
-access registers and clock gates. None of them is used before it is
-written again or while its domain is in reset: a ``pending_error`` bit is
-written when its read is queued, ``ring_out_data`` is read only with
-``ring_out_valid``, and the entry being pushed is never shown to the
-other side. One order rests on path delays alone. A reset must end a
-push before it clears that FIFO side's write pointer, or the push writes
-entry 0, which the other side may not have taken yet. In release 1.1 the
-reset reaches the flops that end the push 0.24 to 0.79 ns before the
-write pointers at ff (run v06), and no constraint holds that order.
+stop these are the ``pending_error`` bits, the stop's clock gate, the FIFO
+entry being pushed, ``wr_index`` and ``wr_full`` and, in the ``clk``
+domain, the register unit's access registers and clock gates. None of them
+is used before it is written again or while its domain is in reset: a
+``pending_error`` bit is written when its read is queued, ``ring_out_data``
+is read only with ``ring_out_valid``, the entry being pushed is never shown
+to the other side, and ``wr_index`` and ``wr_full`` load again on the next
+edge, which still lies in the reset, while the push is low. The stop's
+clock gate and the register unit's gates are left as they are. A reset that
+moves a gate's enable within its setup window can shorten one gated clock
+pulse, which reaches only flops that are held in reset or whose values are
+dead as above. Taking the enables off the reset would need a reset that is
+asserted synchronously, which this scheme does not use.
 
 In scan mode both pins reset both FIFO sides directly, so that the resets
 are controlled from the pins while the chains shift. The ring stop carries
 no register traffic in scan mode: after a reset pulse there, a read can be
-answered with a response left over from an earlier read.
+answered with a response left over from an earlier read. A reset pulse that
+ends before the next write-clock edge can also let a push through at an
+edge inside the pulse, which leaves ``wr_index`` one entry ahead of
+``wr_count``, so the next request or response is replaced by an older one
+and a write can be carried out twice.
 
 Release 1.0 asserted each domain's reset asynchronously into both sides of
 both FIFOs, through a reset synchronizer of the other clock
