@@ -3,8 +3,9 @@ Runs
 ====
 
 runs/signoff.csv holds the main figures of runs s06 (``aclr_sem``), s07
-(``aclr_sem_revb``) and s08 (``aclr_sem_eco`` and ``aclr_sem_revb_eco``,
-release 1.1), written by the sign-off command's --record; the record check
+(``aclr_sem_revb``), s08 (``aclr_sem_eco`` and ``aclr_sem_revb_eco``,
+release 1.1) and s10 (``aclr_sem_eco2`` and ``aclr_sem_revb_eco2``,
+release 1.2), written by the sign-off command's --record; the record check
 compares later runs with it.
 
 Each row is one run of the flow or of the sign-off checks that decided
@@ -289,3 +290,44 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 605,617 (A), 609,726 (B)
      - `s09 <s09-signoff-eco-gatesim.rst>`_
+   * - e03
+     - ed5578e
+     - release 1.2's ECO on both revisions' release 1.1 layouts, to GDS
+     - +0.910 (A), +0.554 (B) in the flow
+     - 0
+     - +0.102 (A), +0.102 (B) (ff, in the flow)
+     -
+     - 0
+     -
+     - `e03 <e03-eco-write-order.rst>`_
+   * - v07
+     - 79df338, ed5578e
+     - write order test and gate-level runs of releases 1.1 and 1.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - `v07 <v07-write-order.rst>`_
+   * - s10
+     - ed5578e
+     - sign-off of release 1.2, both revisions
+     - +1.074 (A), +0.712 (B) func
+     - 0
+     - +0.099 (A), +0.093 (B) (ff)
+     -
+     - 0
+     - 605,984 (A), 610,095 (B)
+     - `s10 <s10-signoff-eco2.rst>`_
+   * - r04
+     - 132e979
+     - release 1.2 by ``make eco-order-signoff``, both revisions, with
+       ``--release``
+     - +1.074 (A), +0.712 (B) func
+     - 0
+     - +0.099 (A), +0.093 (B) (ff)
+     -
+     - 0
+     - 605,984 (A), 610,095 (B)
+     - `r04 <r04-release-1.2.rst>`_
