@@ -219,3 +219,6 @@ clean-flow:
 # Release 1.1's ECO
 include eco/ring_reset/eco.mk
 include eco/fifo_order/eco.mk
+
+# Release 1.3's ECO
+include eco/spares/eco.mk
