@@ -47,6 +47,22 @@ aclr_sem_eco2,setup_slack_ns,1.07387
 aclr_sem_eco2,synth_cells,41334
 aclr_sem_eco2,timed_endpoints,51128
 aclr_sem_eco2,wire_length_um,2.72299e+06
+aclr_sem_eco3,bench_bin_to_write_cycles,8
+aclr_sem_eco3,bench_cycles_per_bin,1
+aclr_sem_eco3,bench_mapper_cycles_per_point,3
+aclr_sem_eco3,cell_area_um2,613664
+aclr_sem_eco3,core_area_um2,8.22726e+06
+aclr_sem_eco3,die_area_um2,8.3496e+06
+aclr_sem_eco3,excepted_endpoints,6170
+aclr_sem_eco3,exceptions,14
+aclr_sem_eco3,hold_slack_ns,0.09937
+aclr_sem_eco3,max_delays_ns,62.5
+aclr_sem_eco3,period_ns,13.333
+aclr_sem_eco3,power_mw,97.2028
+aclr_sem_eco3,setup_slack_ns,1.07387
+aclr_sem_eco3,synth_cells,41334
+aclr_sem_eco3,timed_endpoints,51128
+aclr_sem_eco3,wire_length_um,2.72742e+06
 aclr_sem_revb,bench_bin_to_write_cycles,8
 aclr_sem_revb,bench_cycles_per_bin,1
 aclr_sem_revb,bench_mapper_cycles_per_point,3
@@ -95,3 +111,19 @@ aclr_sem_revb_eco2,setup_slack_ns,0.712316
 aclr_sem_revb_eco2,synth_cells,41334
 aclr_sem_revb_eco2,timed_endpoints,51424
 aclr_sem_revb_eco2,wire_length_um,2.72424e+06
+aclr_sem_revb_eco3,bench_bin_to_write_cycles,8
+aclr_sem_revb_eco3,bench_cycles_per_bin,1
+aclr_sem_revb_eco3,bench_mapper_cycles_per_point,3
+aclr_sem_revb_eco3,cell_area_um2,618023
+aclr_sem_revb_eco3,core_area_um2,7.56018e+06
+aclr_sem_revb_eco3,die_area_um2,7.67634e+06
+aclr_sem_revb_eco3,excepted_endpoints,6170
+aclr_sem_revb_eco3,exceptions,14
+aclr_sem_revb_eco3,hold_slack_ns,0.093125
+aclr_sem_revb_eco3,max_delays_ns,62.5
+aclr_sem_revb_eco3,period_ns,13.333
+aclr_sem_revb_eco3,power_mw,99.0171
+aclr_sem_revb_eco3,setup_slack_ns,0.711578
+aclr_sem_revb_eco3,synth_cells,41334
+aclr_sem_revb_eco3,timed_endpoints,51424
+aclr_sem_revb_eco3,wire_length_um,2.72872e+06
