@@ -75,14 +75,24 @@ eco-spare-distance-test: eco-spare-a
 	bash $(SPARE_DIR)/distance_test.sh $(ORDER_BUILD)/a/final/$(TOP).def $(SPARE_BUILD)/a/final/$(TOP).def \
 	  $(SPARE_BUILD)/distance_test "$(SPARE_LEFS)" $(SPARE_LIMIT) $(SPARE_CONTENTS)
 
-# Tables of the groups for the integration notes, committed with the layouts they describe
+# Tables of the groups for the integration notes, committed with the layouts they describe; the check writes them
+# afresh and compares them with the committed ones
+SPARE_TABLES ?= doc
 eco-spare-tables: eco-spare
 	python3 scripts/spare_groups.py measure $(SPARE_BUILD)/a/final/$(TOP).def --lef $(SPARE_LEFS) \
 	  --limit $(SPARE_LIMIT) --contents $(SPARE_CONTENTS) --revision A --source "revision A's final DEF" \
-	  --table doc/spare_groups_a.rst
+	  --table $(SPARE_TABLES)/spare_groups_a.rst > /dev/null
 	python3 scripts/spare_groups.py measure $(SPARE_BUILD)/b/final/$(TOP).def --lef $(SPARE_LEFS) \
 	  --limit $(SPARE_LIMIT) --contents $(SPARE_CONTENTS) --revision B --source "revision B's final DEF" \
-	  --table doc/spare_groups_b.rst
+	  --table $(SPARE_TABLES)/spare_groups_b.rst > /dev/null
+
+.PHONY: eco-spare-tables-check
+eco-spare-tables-check: eco-spare
+	@mkdir -p $(SPARE_BUILD)/tables
+	$(MAKE) eco-spare-tables SPARE_TABLES=$(SPARE_BUILD)/tables
+	diff doc/spare_groups_a.rst $(SPARE_BUILD)/tables/spare_groups_a.rst
+	diff doc/spare_groups_b.rst $(SPARE_BUILD)/tables/spare_groups_b.rst
+	@echo "eco-spare-tables-check: the committed tables match both layouts"
 
 # Own checks of one layout, by the release's own rules pointed at its folder
 spare_own_make = $(MAKE) REVISION=$(2) BUILD=$(SPARE_BUILD)/$(1) $(3) \
@@ -118,8 +128,8 @@ $(SPARE_IMAGE): $(SPARE_BUILD)/a/final/$(TOP).def $(SPARE_DIR)/image.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(SPARE_DIR)/image.tcl > $(SPARE_BUILD)/a/image_spares.log 2>&1
 
 # Release 1.3 from a clean build: both spare layouts, both sign-off configurations side by side at half the
-# threads each, and meanwhile the distance check and its test and the own checks of both layouts; every check
-# runs, and any failure fails the target at the end
+# threads each, and meanwhile the distance check, its test, the tables' check and the own checks of both layouts;
+# every check runs, and any failure fails the target at the end
 SPARE_SIGNOFF_JOBS ?= 4
 eco-spare-signoff:
 	rm -rf $(SPARE_BUILD) build/signoff/eco3_a build/signoff/eco3_b
@@ -132,6 +142,7 @@ eco-spare-signoff:
 	  > build/signoff/eco3_b.log 2>&1 & b=$$!; \
 	$(MAKE) eco-spare-distance || failed="$$failed eco-spare-distance"; \
 	$(MAKE) eco-spare-distance-test || failed="$$failed eco-spare-distance-test"; \
+	$(MAKE) eco-spare-tables-check || failed="$$failed eco-spare-tables-check"; \
 	$(MAKE) eco-spare-checks-a THREADS=2 || failed="$$failed checks-a"; \
 	$(MAKE) eco-spare-checks-b THREADS=2 || failed="$$failed checks-b"; \
 	wait $$a || failed="$$failed sign-off-a"; \
