@@ -121,6 +121,17 @@ expect_failure sdc_unknown_pin "shift at slow: OpenSTA does not read it cleanly"
   python3 scripts/views_sdc_check.py --handoff "$work/sdc_unknown_pin" --views "$VIEWS" --modes shift \
   --corners slow:ss_100C_1v60 --work "$work/sdc_unknown_pin/sdc_check"
 
+# Constraints with a netlist in which one scan flop, not a spare, has its clock pin tied low
+corrupt sdc_unclocked_flop aclr_sem.v <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+match = re.search(r"sky130_fd_sc_hd__sdfxtp_1\s+\S+\s*\([^;]*?\.CLK\(([^)]*)\)", text)
+open(sys.argv[2], "w").write(text[:match.start(1)] + "1'b0" + text[match.end(1):])
+EOF
+expect_failure sdc_unclocked_flop "func at slow: OpenSTA does not read it cleanly" \
+  python3 scripts/views_sdc_check.py --handoff "$work/sdc_unclocked_flop" --views "$VIEWS" --modes func \
+  --corners slow:ss_100C_1v60 --work "$work/sdc_unclocked_flop/sdc_check"
+
 # Liberty: the clock-to-output arcs of flag_done 0.1 ns late
 corrupt lib_arc_late aclr_sem.ss_100C_1v60.lib <<'EOF'
 import re, sys

@@ -15,6 +15,21 @@ def commands(lines):
     return {line.split()[0] for line in lines if line.strip() and not line.lstrip().startswith("#")}
 
 
+def spare_clock_pins(log):
+    """The unclocked-pin warning and its count, where every pin that it lists is a spare flop's clock pin"""
+    lines = log.splitlines()
+    for at, line in enumerate(lines):
+        found = re.match(r"Warning: There are (\d+) unclocked register/latch pins\.$", line)
+        if not found:
+            continue
+        count = int(found.group(1))
+        pins = [entry.strip() for entry in lines[at + 1:at + 1 + count]]
+        if len(pins) == count and all(re.match(r"spare_g\d+_df[a-z]+_\d+/CLK$", pin) for pin in pins):
+            return line, count
+        return None
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that the hand-off constraints stand alone.")
     parser.add_argument("--handoff", required=True)
@@ -63,10 +78,14 @@ def main():
             log_path = os.path.join(args.work, "%s_%s.log" % (mode, corner))
             with open(log_path, "w") as stream:
                 stream.write(log)
-            problems = [line for line in log.splitlines() if re.match(r"(Warning|Error)\b", line)]
+            # Spare flops have their clock pins tied low, so they are the only unclocked pins allowed
+            spares = spare_clock_pins(log)
+            problems = [line for line in log.splitlines() if re.match(r"(Warning|Error)\b", line)
+                        and not (spares and line == spares[0])]
             clocks = re.search(r"^views_sdc_read: clocks (.*)$", log, re.M)
             untimed = [line for line in log.splitlines()
-                       if re.search(r"unconstrained|no clock|unclocked|not constrained", line, re.I)]
+                       if re.search(r"unconstrained|no clock|unclocked|not constrained", line, re.I)
+                       and not (spares and line == spares[0])]
             if run.returncode != 0 or problems or not clocks or "views_sdc_read: done" not in log:
                 print("views_sdc_check: FAIL %s at %s: OpenSTA does not read it cleanly (exit %d, %s); see %s"
                       % (mode, corner, run.returncode, problems[:2], log_path))
@@ -75,8 +94,9 @@ def main():
                 print("views_sdc_check: FAIL %s at %s: check_setup reports %s" % (mode, corner, untimed[:2]))
                 faults += 1
             else:
-                print("views_sdc_check: PASS %s reads cleanly into OpenSTA at %s, clocks %s"
-                      % (mode, corner, clocks.group(1)))
+                print("views_sdc_check: PASS %s reads cleanly into OpenSTA at %s, clocks %s%s"
+                      % (mode, corner, clocks.group(1),
+                         ", unclocked only the %d tied clock pins of spare flops" % spares[1] if spares else ""))
 
     if faults:
         print("views_sdc_check: %d faults" % faults)
