@@ -103,6 +103,92 @@ Nothing changes for your chip but the views:
   for release 1.1.
 
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with spare groups added on each revision's
+routed layout, so that a later logic fix can be made in metal alone. The
+RTL, the netlist's logic and every release 1.2 cell are unchanged. For
+your chip:
+
+- Pins, outline, pin order, every release 1.2 cell's place and the clock
+  tree are unchanged; the frozen check of each revision compares them
+  with the same revision's release 1.2 layout (run s11).
+- Replace the GDS, netlist, SPEF and both timing models with those of
+  release 1.3 (``make eco-spare-views`` writes them to
+  build/eco/spares/a/handoff and b/handoff). The spare cells appear in
+  the netlist with their inputs tied and their outputs open. Both SDC
+  files and the pin table are byte-identical to release 1.2's in both
+  revisions, and so is revision B's LEF abstract. Revision A's abstract
+  differs only in the antenna ratios of pin ``ring_in_data[5]``, whose
+  wire the router moved.
+- The clock latencies in the timing models are those of release 1.2 but
+  for 1 ps more on ``clk`` at ff and on the earliest ``ring_clk``
+  register at ss, both in revision A; the table in Clocks and resets
+  gives them.
+- When you read the hand-off SDC on the netlist, OpenSTA reports the
+  spare flops' clock pins as unclocked (124 in revision A, 128 in B).
+  They are tied low by design.
+
+
+Spare groups and metal-only changes
+===================================
+
+Each revision carries spare groups of twelve cells, 62 in revision A and
+64 in revision B, spread over the logic so that every standard cell is
+within 250 um of a group (Manhattan distance from the cell's centre to the
+group's centre; the farthest cell is 242.7 um from one in revision A and
+239.5 um in revision B, run e04). *aclr_sem specification*, section Spare
+groups, gives the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs tied to
+   * - ``spare_gNN_conb_1``
+     - ``sky130_fd_sc_hd__conb_1``
+     - drives ``spare_gNN_hi`` and ``spare_gNN_lo``
+   * - ``spare_gNN_inv_2``, ``spare_gNN_inv_4``, ``spare_gNN_buf_4``
+     - ``inv_2``, ``inv_4``, ``buf_4``
+     - ``spare_gNN_lo``
+   * - ``spare_gNN_nand2_2``, ``spare_gNN_nor2_2``
+     - ``nand2_2``, ``nor2_2``
+     - ``spare_gNN_hi``
+   * - ``spare_gNN_a21oi_2``, ``spare_gNN_o21ai_2``
+     - ``a21oi_2``, ``o21ai_2``
+     - ``spare_gNN_hi``
+   * - ``spare_gNN_mux2_2``, ``spare_gNN_xor2_2``
+     - ``mux2_2``, ``xor2_2``
+     - ``spare_gNN_lo``
+   * - ``spare_gNN_dfxtp_1``
+     - ``dfxtp_1``, flop without reset
+     - ``spare_gNN_lo``, clock pin included
+   * - ``spare_gNN_dfrtp_1``
+     - ``dfrtp_1``, flop with reset
+     - ``spare_gNN_lo``, clock pin and ``RESET_B`` included
+
+The cells and tie nets are dont_touch in the database. The spare flops
+take no clock from the tree and are in no scan chain, and nothing in a
+group switches: sign-off's power analysis gives the groups no dynamic
+power on the workload (run s11). The groups' places are in *aclr_sem
+spare groups, revision A* and *aclr_sem spare groups, revision B*, which
+``make eco-spare-tables`` generates from the final layouts.
+
+A metal-only change moves no cell, and no fill or decap cell either. It
+connects the spare cells' pins through ``mcon`` and routes on met1 to met4
+with their vias. li1 and everything below it stay as they are, and met5
+belongs to your chip's grid. To use a spare input, take it off its tie net;
+a tie net that no pin uses any more may stay in place. A spare flop that
+needs the clock takes it from the nearest leaf net of the tree, which adds
+one sink to that leaf. Judge such a change as release 1.3 was judged, with
+a sign-off configuration whose ``[frozen]`` table starts from the 1.3
+layout and keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``base_layers`` (the same cells in the same places, fill included), and
+with the equivalence check against the changed RTL's synthesis.
+
+
 Hand-off views
 ==============
 
@@ -225,25 +311,25 @@ register (``min_clock_tree_path``) is the bound for hold.
      - Revision B
    * - ``clk`` at ss_100C_1v60
      - 3.476 ns (earliest 3.244), every release
-     - 3.215 ns (earliest 2.986), every release (2.987 in 1.2)
+     - 3.215 ns (earliest 2.986), every release (2.987 in 1.2 and 1.3)
    * - ``clk`` at ff_n40C_1v95
      - 1.309 ns (earliest 1.204) in 1.0, 1.310 ns (1.204) in 1.1,
-       1.311 ns (1.204) in 1.2
-     - 1.210 ns (earliest 1.117) in 1.0, 1.210 ns (1.118) in 1.1 and 1.2
+       1.311 ns (1.204) in 1.2, 1.312 ns (1.204) in 1.3
+     - 1.210 ns (earliest 1.117) in 1.0, 1.210 ns (1.118) in 1.1 to 1.3
    * - ``ring_clk`` at ss_100C_1v60
      - 1.981 ns (earliest 1.956) in 1.0, 1.999 ns (1.937) in 1.1,
-       2.007 ns (1.937) in 1.2
+       2.007 ns (1.937) in 1.2, 2.007 ns (1.938) in 1.3
      - 1.974 ns (earliest 1.931) in 1.0, 1.987 ns (1.931) in 1.1,
-       1.994 ns (1.931) in 1.2
+       1.994 ns (1.931) in 1.2 and 1.3
    * - ``ring_clk`` at ff_n40C_1v95
      - 0.749 ns (earliest 0.713) in 1.0, 0.759 ns (0.713) in 1.1,
-       0.763 ns (0.713) in 1.2
+       0.763 ns (0.713) in 1.2 and 1.3
      - 0.747 ns (earliest 0.705) in 1.0, 0.753 ns (0.705) in 1.1,
-       0.756 ns (0.705) in 1.2
+       0.756 ns (0.705) in 1.2 and 1.3
 
 These are the models' values at zero input slew (run l01 for release 1.0,
-the views of run r03's layouts for release 1.1, and of run e03's layouts
-for release 1.2); at 79 ps of
+the views of run r03's layouts for release 1.1, of run e03's layouts
+for release 1.2, and of run e04's layouts for release 1.3); at 79 ps of
 slew on ``clk`` the ss value of revision A becomes 3.511 ns. The project's
 own clock report gives higher figures for the same layout, 3.53 to 3.80 ns
 for ``clk`` at ss in revision A, because it reports late arrivals as
@@ -318,6 +404,43 @@ run s06, with 5 mW for each SRAM), against the specification's 3%. The
 drops of the two levels add, so your grid may use up to 2.48% from the
 pads to the strap ends. Revision B's own drop is 0.55% (10.0 mV, run
 s07), which leaves 2.45%.
+
+The block's power, as sign-off computes it for release 1.3, is given
+below. It is taken at tt_025C_1v80 on the testbench's sustained workload
+(``test=workload``, 306.6 us, one 256-bin frame every 256 cycles), with
+``clk`` at 13.333 ns and ``ring_clk`` at 40 ns. The activity of every pin
+comes from a simulation of the routed netlist without cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share (mW)
+     - Revision A
+     - Revision B
+   * - Logic: clock network, registers, other gates
+     - 27.70: 10.59, 10.42, 6.69
+     - 29.51: 12.39, 10.46, 6.65
+   * - SRAMs by their Liberty models (eight macros)
+     - 29.50
+     - 29.51
+   * - SRAMs by the assumption of 5 mW each
+     - 40.00
+     - 40.00
+   * - Total (run s11)
+     - 97.20
+     - 99.02
+
+The total is an estimate, because 69.5 mW of it is the SRAMs' share.
+Sign-off adds the 5 mW assumed for each SRAM to the power that the SRAMs'
+own Liberty models give at tt, and neither comes from a characterized
+model of the macro, so use the logic's share as the measured part and
+take the SRAM figure as a bound until your SRAM power is known. The figure
+leaves out leakage at the slow and fast corners (at tt the whole block
+leaks 0.12 mW), glitch power, which a simulation without delays cannot
+show, and the chip's clock tree up to the block's clock pins. Revision B's
+clock network takes 1.8 mW more than revision A's. Its tree is its own,
+built for the shorter outline, and this difference was not analysed
+further.
 
 
 Scan

@@ -740,6 +740,78 @@ scan pins on the band's part. With no pin below 350 um the west edge has
 crowded. The flags leave on the notch edges near the inner corner.
 
 
+Spare groups
+------------
+
+From release 1.3 the layout carries spare groups, so that a logic fix made
+after the base layers are frozen changes only metal and vias. Each group
+holds twelve cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - What a fix uses it for
+   * - ``inv_2``, ``inv_4``
+     - inverting a signal or an enable; the larger one drives a long route
+   * - ``buf_4``
+     - buffering a rerouted net, or splitting a load
+   * - ``nand2_2``, ``nor2_2``
+     - gating a signal or a clock-gate enable with a new condition
+   * - ``a21oi_2``, ``o21ai_2``
+     - adding a term to a set or clear condition in one stage
+   * - ``mux2_2``
+     - selecting between an old and a new source
+   * - ``xor2_2``
+     - a polarity fix under control of a signal, or one bit of a compare
+   * - ``dfxtp_1``
+     - a register without reset, such as a retimed or delayed signal
+   * - ``dfrtp_1``
+     - a state bit that must clear at reset
+   * - ``conb_1``
+     - the group's own tie cell
+
+The mix follows the fixes that this block has needed. Both ring stop ECOs
+added registers with and without reset, decoders, enables and selects
+(32 cells with 19 registers in release 1.1, 35 cells with 7 registers in
+release 1.2), so a fix of that size draws on two or three neighbouring
+groups. The gates have drive strength 2, because the wires of a fix run
+to a group and back and can be a few hundred um long. The flops have drive
+strength 1, like most of the block's own registers. A group takes 99 sites
+(123.9 um\ :sup:`2`).
+
+Every input is tied to the group's ``conb_1``. The inputs of the NAND,
+NOR, AOI and OAI gates go to its high output and all others to its low
+output, so neither output drives more than 13 pins. Both flops have their
+clock pin tied low, so they take no clock from the tree, join no scan
+chain and never switch. The flop with reset is held in reset, which keeps
+its output at a known 0 in simulation. Outputs stay open. The cells and
+the tie nets are marked dont_touch in the database.
+
+The count is set by distance rather than by area. 1% of the placed
+standard cells (49,414 in revision A, 50,652 in revision B) is about 41
+groups, which leave logic cells up to about 310 um from a group. The goal
+is a group within about 250 um of every logic cell, measured as the
+Manhattan distance from the cell's centre to the group's centre. The
+groups are placed by the logic:
+
+#. One group each at the logic cell nearest the centroid of the ring stop
+   (``u_ring``) and the register unit (``u_regs``), which every release so
+   far has changed, and of the sequencer (``u_seq``), the accumulator
+   (``u_accum``) and the mapper (``u_mapper``), whose control is the
+   likeliest to need a fix.
+#. Further groups, each at the place that brings the most of the logic
+   left over within 235 um, which leaves 15 um for legalization. A place
+   must have at least 150 free sites (fill or decap only) within 20 um and
+   three rows of it.
+#. Groups that the others make redundant are dropped.
+
+On the release 1.2 layouts this gives 62 groups in revision A and 64 in
+revision B (744 and 768 cells, 1.5% of the placed cells and 1.3% of the
+cell area). No group stands on a macro or in the notch. The groups are
+placed in free sites, where fill and decap give way, and every other cell
+keeps its place.
+
 Power grid
 ==========
 
