@@ -1,0 +1,743 @@
+======================
+aclr_sem release notes
+======================
+
+``aclr_sem`` is built in two revisions from one netlist. Revision A has the
+full L-shaped outline, and revision B has its south edge moved north by
+229 um. Release 1.0 is the first layout of both revisions, and every later
+release is an ECO on the routed layouts of the release before it. Each
+release is tagged, and each revision of it is signed off by a release run
+of the sign-off command from a clean checkout with the locked limits beside
+it. A revision is signed off when its release run ends ``SIGNOFF PASS``.
+
+Every figure below names the run that gave it. The records of the runs are
+listed in *Runs*.
+
+Release 1.3
+===========
+
+Release 1.3 is tagged ``v1.3`` and is signed off in both revisions. Its
+design files are those of commit bcd8c1f, on which the release run r05
+ran. Later commits change only documents and run records.
+
+Changes
+-------
+
+Release 1.3 is release 1.2 with spare groups added to both revisions'
+routed layouts, so that a logic fix after the base layers are frozen
+changes only metal and vias. The RTL does not change, and the synthesis
+stays release 1.2's. Each group holds twelve cells (two inverters, a
+buffer, NAND, NOR, AOI, OAI, a 2:1 multiplexer, XOR, a flop without and
+one with reset, and its own tie cell). The groups are placed by the logic,
+one each at the ring stop, the register unit, the sequencer, the
+accumulator and the mapper, and the rest where they cover most of the
+remaining logic, so that every logic cell is within 250 um of a group
+(*aclr_sem specification*, section Spare groups). Revision A holds 62
+groups and revision B 64 (744 and 768 cells). Every input is tied to the
+group's tie cell, outputs stay open, and the spare flops take no clock
+from the tree and join no scan chain.
+
+``make eco-spare`` runs the ECO on each revision's release 1.2 database
+(run e04): the groups go into free sites, where fill and decap give way,
+every other cell stays locked in its place, and only the tie nets are new.
+The sign-off configurations signoff/aclr_sem_eco3.toml and
+signoff/aclr_sem_revb_eco3.toml judge each revision against its release
+1.2 layout, with the clock tree kept too (run s11). ``make
+eco-spare-distance`` measures the distance on the final layouts, and the
+tables *aclr_sem spare groups, revision A* and *revision B* give the
+groups' places. What a metal-only change needs, and the block's power, are
+in *aclr_sem integration*, sections Spare groups and metal-only changes,
+and Power.
+
+.. image:: images/aclr_sem_spares.png
+   :width: 400
+   :alt: Revision A's 62 spare groups, numbered, over the macros
+
+The picture shows revision A's 62 groups, each numbered to its right, over
+the macros and the notch (run e04).
+
+Release run
+-----------
+
+Release run r05 started from a clean checkout of commit bcd8c1f, with the
+locked limits beside it and an environment of ``HOME``, ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` only. It ran::
+
+   make eco-spare-signoff THREADS=8 SPARE_SIGNOFF_ARGS=--release
+
+The target built releases 1.0, 1.1 and 1.2 of both revisions from
+scratch, with the same six final DEFs as runs r01 to r04 byte for byte, and
+then release 1.3's layouts, which are byte for byte those of runs e04 and
+s11. The sign-off command ended as follows, with the figures of run s11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Configuration
+     - Verdict
+   * - A
+     - signoff/aclr_sem_eco3.toml
+     - ``SIGNOFF PASS aclr_sem_eco3: 31 passed; not applicable: rebuilt,
+       levels, faults``
+   * - B
+     - signoff/aclr_sem_revb_eco3.toml
+     - ``SIGNOFF PASS aclr_sem_revb_eco3: 31 passed; not applicable:
+       rebuilt, levels, faults``
+
+The project's own checks of both layouts passed in the same run:
+
+- the spare distance check (242.7 um in A, 239.5 um in B, against 250 um),
+  with its test, which fails on five bad layouts,
+- the check that the committed group tables match both layouts,
+- scan shift through all 16 chains, with a broken chain caught,
+- the four-state check,
+- the floorplan check (108 passed, 0 failed),
+- utilization and the views' checks,
+- revision B's pin comparison with revision A on the 1.3 layouts, and its
+  test.
+
+The clock report failed on both layouts, as the pending list says, so the
+target ended ``failed: checks-a checks-b``. The gate-level tests were not
+run on the 1.3 layouts. A first release run on commit d635166 was stopped
+once its layouts were built, because that commit's views' check failed on
+the spare flops' tied clock pins; commit bcd8c1f changes only that check
+(run r05).
+
+Targets
+-------
+
+The figures are those of release run r05, unless the table names another
+run. The sign-off runs s11 read the same figures from the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Revision A
+     - Revision B
+   * - Setup at ss_100C_1v60, func and shift
+     - 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV; shift 25 MHz;
+       the releases' goal +0.3 ns in func
+     - +1.074 ns, +6.665 ns
+     - +0.712 ns, +6.624 ns
+   * - Hold at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - 0.05 ns uncertainty; the releases' goal +0.05 ns at ff
+     - +0.404, +0.181, +0.099 ns
+     - +0.449, +0.188, +0.093 ns
+   * - Slew, load, fanout
+     - Liberty and 1 ns (SDC)
+     - pass
+     - pass
+   * - Clock-pin slew at tt
+     - at most 150 ps; the releases' goal 142.5 ps
+     - 141.8 ps (141.7 ps in 1.2)
+     - 137.4 ps (137.4 ps in 1.2)
+   * - Clock ``clk`` at ss: insertion, skew
+     - 2.5 ns, 250 ps (the plan's targets)
+     - 3.800 ns, 275 ps by the clock report; missed
+     - 3.520 ns, 251 ps by the clock report; missed
+   * - Port budgets (iq 5.3, lo 6.7, rd 6.0, flags 5.3, ring 18 ns)
+     - from the mean clock arrival
+     - met; port skew 0.164 ns
+     - met; port skew 0.104 ns
+   * - ECO: cells added, removed, moved; nets rerouted
+     - goals, from the plan: 744 (A) or 768 (B), none, none; at most six
+       a group, 372 (A) or 384 (B)
+     - 744, 0, 0; 227
+     - 768, 0, 0; 215
+   * - Frozen: ports, pins, pin order, outline, placement, clock tree
+     - unchanged from the same revision's release 1.2, the spare flops
+       excepted from the clock tree check
+     - pass
+     - pass
+   * - Spare groups: distance of the farthest logic cell to a group's
+       centre (Manhattan)
+     - about 250 um
+     - 242.7 um, 120.1 um on average, 62 groups (run e04)
+     - 239.5 um, 126.7 um on average, 64 groups (run e04)
+   * - Cells
+     - about 40,000 (80,000 ceiling)
+     - 41,334 after synthesis, 50,158 placed
+     - the same synthesis; 51,420 placed
+   * - Power at tt_025C_1v80 on the workload (estimate)
+     - none; 5 mW assumed for each SRAM
+     - 97.20 mW, of it 69.50 mW SRAMs (40 mW assumed) and 27.70 mW
+       logic
+     - 99.02 mW, of it 69.51 mW SRAMs (40 mW assumed) and 29.51 mW
+       logic
+   * - Static IR drop
+     - 3% per rail
+     - 0.52% (9.4 mV)
+     - 0.55% (10.0 mV)
+   * - DRC, LVS, antennas
+     - clean
+     - clean (DRC 3 of 3, LVS 11 of 11)
+     - clean (DRC 3 of 3, LVS 11 of 11)
+   * - Equivalence with release 1.2's synthesis; with the RTL
+     - proved
+     - pass, 9,681 of 9,681 registers; 675 of 29,578 compare points by
+       20,000 random cycles, not proved
+     - pass; 673 of 29,578 by random cycles, not proved
+   * - Bench, lines and branches covered, mutants caught
+     - every run passes; 90%, 90%; 85% and 70%
+     - 16 of 16; 99.8%, 98.9%; 90% and 90% of control mutants
+     - the same sources
+
+Open points
+-----------
+
+Release 1.3 keeps every open point of release 1.2. The gate-level reset
+test and the gate-level sweeps were not run on the 1.3 layouts; their
+figures are those of release 1.2's layouts (runs v07 and r04). Revision
+A's clock-pin slew keeps 0.7 ps to the releases' goal of 142.5 ps.
+
+
+Release 1.2
+===========
+
+Release 1.2 is tagged ``v1.2`` and is signed off in both revisions. Its
+design files are those of commit 132e979. Later commits change only
+documents, run records and the wording of the pending list
+(signoff/pending), until release 1.3.
+
+Changes
+-------
+
+Release 1.2 is release 1.1 with one more ECO on both revisions' routed
+layouts. Each FIFO's storage is now addressed and gated by registers of its
+write clock (``wr_index``, ``wr_full``). A reset that clears a write
+pointer between two edges can therefore no longer steer a push into entry
+0, whatever the order in which the reset reaches the pointer and the flops
+that end the push (*aclr_sem specification*, section Clocks, resets and
+modes). This removes the dependence on the order of two reset paths that
+release 1.1 has (see Release 1.1, Open points).
+
+The 16 ``clk`` registers that the two ECOs added get a clock leaf of their
+own. This brings revision A's clock-pin slew at tt back to 141.7 ps, on a
+leaf that the ECOs did not touch.
+
+The change was reviewed like the plan (*aclr_sem design review*, section
+Review of the write order (release 1.2), findings W1 to W5). What it means
+for your chip is given in *aclr_sem integration*, section Release 1.2.
+
+The RTL change is the patch eco/fifo_order/rtl.patch. It is applied on top
+of release 1.1's sources, so ``make eco-ring-signoff`` still rebuilds
+release 1.1. ``make eco-order`` runs the ECO on each revision's release 1.1
+database. The sign-off configurations signoff/aclr_sem_eco2.toml and
+signoff/aclr_sem_revb_eco2.toml judge each revision's ECO against that
+revision's release 1.1 layout.
+
+Two tests come with the release. The write order test
+(``make eco-order-test``) and the gate-level sweeps with a late reset
+(``make eco-order-gatesim``) fail on release 1.1 and pass on release 1.2
+(run v07). The ECO was run with its own targets and the new clock leaf in
+run e03, and both layouts were signed off in run s10.
+
+.. image:: images/aclr_sem_eco2.png
+   :width: 400
+   :alt: The ring stop of revision A with release 1.2's ECO cells highlighted
+
+The picture shows the ring stop's area of revision A after release 1.2's
+ECO (run e03). The area is 400 x 370 um near the middle of the die, and the
+47 cells that the ECO added are highlighted.
+
+Release run
+-----------
+
+Release run r04 started from a clean checkout
+of commit 132e979, with the locked limits beside it and an environment of
+``HOME``, ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` only. It
+ran::
+
+   make eco-order-signoff THREADS=8 ORDER_SIGNOFF_ARGS=--release
+
+The target built releases 1.0 and 1.1 of both revisions from scratch, with
+the same four final DEFs as runs r01 to r03 byte for byte. It then built
+release 1.2's layouts, which are byte for byte those of runs e03 and s10.
+The sign-off command ended as follows, with the figures of run s10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Configuration
+     - Verdict
+   * - A
+     - signoff/aclr_sem_eco2.toml
+     - ``SIGNOFF PASS aclr_sem_eco2: 31 passed; not applicable: rebuilt,
+       levels, faults``
+   * - B
+     - signoff/aclr_sem_revb_eco2.toml
+     - ``SIGNOFF PASS aclr_sem_revb_eco2: 31 passed; not applicable:
+       rebuilt, levels, faults``
+
+The project's own checks of both layouts passed in the same run:
+
+- scan shift through all 16 chains, with a broken chain caught,
+- the four-state check,
+- the floorplan check (108 passed, 0 failed),
+- utilization and the views' checks,
+- revision B's pin comparison with revision A on the 1.2 layouts, and its
+  test.
+
+The write order test failed on release 1.1's sources and passed on release
+1.2's, with its broken copies caught. Release 1.1's reset-crossing test and
+the proof of mutant 96 passed on release 1.2's sources. The gate-level
+sweeps with a late reset failed on release 1.1 and passed on 1.2. The
+gate-level reset test failed its timing-check rule on both 1.2 layouts, and
+the clock report failed on both layouts, as the pending list says. Both are
+described under Open points. The target therefore ended
+``failed: checks-a checks-b eco-order-gatesim``.
+
+The continuous-integration script ended ``ci: every check passed`` in a
+clean checkout of commit 132e979 with an empty ``HOME``, in 11 minutes.
+
+Targets
+-------
+
+The figures are those of release run r04 of both configurations (a clean
+checkout of commit 132e979, ``make eco-order-signoff``), unless the table
+names another run. The sign-off runs s10 read the same figures from the
+same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Revision A
+     - Revision B
+   * - Setup at ss_100C_1v60, func and shift
+     - 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV; shift 25 MHz
+     - +1.074 ns, +6.665 ns
+     - +0.712 ns, +6.624 ns
+   * - Hold at ss_100C_1v60 and ff_n40C_1v95
+     - 0.05 ns uncertainty
+     - +0.405 ns, +0.099 ns
+     - +0.450 ns, +0.093 ns
+   * - Slew, load, fanout
+     - Liberty and 1 ns (SDC)
+     - pass
+     - pass
+   * - Clock-pin slew at tt
+     - at most 150 ps; the ECO's goal 142.5 ps
+     - 141.7 ps (147.9 ps in 1.1)
+     - 137.4 ps (143.3 ps in 1.1)
+   * - Clock ``clk`` at ss: insertion, skew
+     - 2.5 ns, 250 ps (the plan's targets)
+     - 3.799 ns, 275 ps by the clock report; missed
+     - 3.519 ns, 250 ps by the clock report; missed
+   * - Port budgets (iq 5.3, lo 6.7, rd 6.0, flags 5.3, ring 18 ns)
+     - from the mean clock arrival
+     - met; port skew 0.164 ns
+     - met; port skew 0.104 ns
+   * - ECO: cells added, removed, moved; nets rerouted
+     - goals: at most 72, at most 22 (the 17 listed), none; at most 150
+     - 47, 17, 0; 145
+     - 48, 17, 0; 133
+   * - Frozen: ports, pins, pin order, outline, placement
+     - unchanged from the same revision's release 1.1
+     - pass
+     - pass
+   * - Cells
+     - about 40,000 (80,000 ceiling)
+     - 41,334 after the patched synthesis, 49,414 placed
+     - the same synthesis; 50,652 placed
+   * - Static IR drop
+     - 3% per rail
+     - 0.52% (9.4 mV)
+     - 0.55% (10.0 mV)
+   * - DRC, LVS, antennas
+     - clean
+     - clean (DRC 3 of 3, LVS 11 of 11)
+     - clean (DRC 3 of 3, LVS 11 of 11)
+   * - Equivalence with the patched synthesis, crossings
+     - proved, every crossing listed
+     - pass; 675 of 29,578 compare points (FFT stage 3's twiddle
+       products) by 20,000 random cycles, not proved
+     - pass; 673 of 29,578 by random cycles, not proved
+   * - Write order test (``make eco-order-test``)
+     - fails on release 1.1, passes on 1.2
+     - fails on 1.1 (3 of 3 runs, 10 wrong words a FIFO), passes on 1.2
+       (run v07); its checks catch 4 broken copies of the FIFO and miss
+       one, as listed
+     - the same sources
+   * - Gate-level sweeps with the reset 2 to 4 ns late at the push's flops
+       (``make eco-order-gatesim``)
+     - fail on release 1.1, pass on 1.2
+     - fail on 1.1 (302 and 128 wrong words at ss and ff), pass on 1.2
+       (run v07)
+     - fail on 1.1 (232 and 104), pass on 1.2 (run v07)
+   * - Reset-crossing test of release 1.1, all clock ratios
+     - passes on 1.2
+     - 26 of 26 runs (run v07)
+     - the same sources
+   * - Gate-level reset test with routed delays (sweeps A to D)
+     - every crossing check passes
+     - every crossing check passes; the timing-check rule fails on
+       ``wr_index`` at the reset edge and as in 1.1 (run v07)
+     - the same, and once on the ring stop's clock gate at ff, with 11
+       errors, as in 1.1
+   * - Bench, lines and branches covered, mutants caught (1.2 sources)
+     - every run passes; 90%, 90%; 85% and 70%
+     - 16 of 16; 99.8%, 98.9%; 90% and 90% of control mutants (survivor
+       96 proved equivalent by ``make eco-order-test`` too)
+     - the same sources
+
+Open points
+-----------
+
+The open points of every release, listed under Release 1.0, still hold.
+Release 1.2 adds or changes the following.
+
+- The sign-off command's equivalence check does not prove 675 (A) and 673
+  (B) of 29,578 compare points, the high product bits of FFT stage 3's
+  twiddle multiplier. It checks them over 20,000 random cycles (run s10).
+- The gate-level reset test (``make eco-order-gatesim``, run v07) still
+  fails its timing-check rule, although every crossing check in it passes.
+  The first violation now falls on the write sides' ``wr_index``
+  registers, which load again at the next edge while the push is low. The
+  others fall on the flops listed for release 1.1 (see Release 1.1, Open
+  points). The test is kept as it is and listed in signoff/pending.
+- With ``scan_mode`` high and ring traffic, a reset pulse that ends
+  between two write edges can let a push move ``wr_index`` ahead of the
+  write pointer, so an older request or response is taken again (finding
+  W1). The ring stop carries no register traffic in scan mode, and no test
+  covers the scan-mode case.
+- The write order test misses one broken copy of the FIFO, which loads
+  ``wr_index`` from the pointer before the edge instead of after it. Neither
+  the ring stop nor the test pushes on two write edges in a row. The copy
+  is kept in the test's list of broken copies as a listed miss.
+
+Release 1.1
+===========
+
+Release 1.1 is tagged ``v1.1`` and is signed off in both revisions. Its
+design files are those of commit fdb4f78. Later commits change only
+documents, run records and the reasons' wording in signoff/pending.
+
+Changes
+-------
+
+Release 1.1 is release 1.0 with one ECO on both revisions' routed layouts,
+which changes the ring stop's reset crossings. In release 1.0, each
+domain's reset cleared the other domain's side of the crossing FIFOs
+asynchronously. A ``clk`` reset within the setup window of the
+``ring_clk`` edge that starts a read response could then send a stale word
+without an error flag, and a ring reset could make the ``clk`` domain carry
+out a corrupted write. Release 1.1 resets each FIFO side from its own domain
+only (*aclr_sem specification*, section Clocks, resets and modes).
+
+The change and its review are given in *aclr_sem design review*, section
+Review of the reset crossings (release 1.1), R1 to R7. What it means for
+your chip is given in *aclr_sem integration*, section Release 1.1.
+
+The RTL change is the patch eco/ring_reset/rtl.patch, which make applies to
+a copy of rtl/, so ``make signoff`` still rebuilds release 1.0. The ECO is a
+script on each revision's release 1.0 database (``make eco-ring``). Each
+revision's ECO has its own sign-off configuration, signoff/aclr_sem_eco.toml
+and signoff/aclr_sem_revb_eco.toml, which compares it with that revision's
+release 1.0 layout. Revision B's release 1.1 is thus compared with revision
+B's own 1.0 layout, so its pin order is judged against the same outline and
+the frozen check passes.
+
+The reset-crossing test (``make eco-ring-test``) fails on release 1.0 (run
+e02) and passes on release 1.1. It also runs at seven other clock ratios
+(run v05). The mutation check leaves mutant 96 alive in the patched
+sources, and ``make eco-ring-mutant-proof`` proves it equivalent to them.
+Both ECO layouts were signed off in run s08.
+
+After the release, a gate-level test of the routed netlists with routed
+delays was added (``make eco-ring-gatesim``, runs v04 and v06). Release 1.0
+fails it on both hazards. Release 1.1 passes every check of its crossings
+in it, but fails its timing-check rule on flops that the ring stop's own
+resets reach, and keeps entry 0 of each FIFO whole by path delays rather
+than by structure. The layouts and sign-off of release 1.1 are unchanged.
+
+.. image:: images/aclr_sem_eco.png
+   :width: 400
+   :alt: The ring stop of revision A with release 1.1's ECO cells highlighted
+
+The picture shows the same 400 x 370 um area of revision A after release
+1.1's ECO, with that ECO's cells highlighted. ``make eco-ring`` draws it.
+
+Release runs
+------------
+
+Two release runs signed release 1.1 off, both from a clean checkout with
+the locked limits beside it:
+
+- Run r02 used commit bf56242. It ran
+  ``make eco-ring`` and then ``signoff run CONFIG --release`` for both ECO
+  configurations. Commit fdb4f78 adds only the proof of mutant 96 and its
+  make target.
+- Run r03 used commit fdb4f78, later, and
+  ran ``make eco-ring-signoff THREADS=8 ECO_SIGNOFF_ARGS=--release``. That
+  target builds everything from scratch and runs both sign-offs, the
+  reset-crossing test, the proof of mutant 96 and the own checks of both
+  ECO layouts. It rebuilt the four final DEFs of run r02 byte for byte.
+
+Both runs ended as follows for each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Configuration
+     - Verdict
+   * - A
+     - signoff/aclr_sem_eco.toml
+     - ``SIGNOFF PASS aclr_sem_eco: 31 passed; not applicable: rebuilt,
+       levels, faults``
+   * - B
+     - signoff/aclr_sem_revb_eco.toml
+     - ``SIGNOFF PASS aclr_sem_revb_eco: 31 passed; not applicable:
+       rebuilt, levels, faults``
+
+The project's own checks of both ECO layouts passed in run r03:
+
+- scan shift through all 16 chains, with a broken chain caught,
+- the four-state check,
+- the floorplan check (108 passed, 0 failed),
+- utilization and the views' checks,
+- revision B's pin comparison with revision A, and its test.
+
+The clock report failed on both layouts, as the pending list says, with the
+``clk`` figures at ss given in the table below. ``make eco-ring-signoff``
+therefore ends ``failed: checks-a checks-b``. The reset-crossing test
+failed on release 1.0's sources and passed on the patched ones, and the
+proof of mutant 96 passed.
+
+The continuous-integration script (``.ci/run``, which runs ``make ci``)
+ended ``ci: every check passed`` in a clean checkout of commit d7d132d with
+an empty ``HOME``, in 8 minutes. It passed again in clean checkouts of
+commits 194623d and 76174cf, with the reset-crossing test at the other
+clock ratios, in 9 and 7 minutes.
+
+``make eco-ring-signoff``, which now also runs the gate-level reset test,
+was run once more from a clean checkout of commit 22d80c1 (run s09, 48
+minutes). It rebuilt the same four final DEFs, and both configurations
+ended ``SIGNOFF PASS`` with the figures of run r03. The target ended
+``failed: checks-a checks-b eco-ring-gatesim`` because of the clock report
+of both layouts and the gate-level test, which are both open points.
+
+Targets
+-------
+
+The figures are those of the release runs r03 of both ECO configurations (a
+clean checkout of commit fdb4f78, ``make eco-ring-signoff``), unless the
+table names another run. The release runs r02 (commit bf56242, the same
+layouts byte for byte) read the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Revision A
+     - Revision B
+   * - Setup at ss_100C_1v60, func and shift
+     - 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV; shift 25 MHz
+     - +1.074 ns, +6.671 ns
+     - +0.712 ns, +6.617 ns
+   * - Hold at ss_100C_1v60 and ff_n40C_1v95
+     - 0.05 ns uncertainty
+     - +0.405 ns, +0.099 ns
+     - +0.450 ns, +0.093 ns
+   * - Slew, load, fanout
+     - Liberty and 1 ns (SDC)
+     - pass
+     - pass
+   * - Clock ``clk`` at ss: insertion, skew
+     - 2.5 ns, 250 ps (the plan's targets)
+     - 3.799 ns, 274 ps by the clock report; missed
+     - 3.519 ns, 250 ps by the clock report; missed
+   * - Clock-pin slew at tt
+     - at most 150 ps
+     - 147.9 ps (141.7 ps in 1.0)
+     - 143.3 ps (137.5 ps in 1.0)
+   * - Port budgets (iq 5.3, lo 6.7, rd 6.0, flags 5.3, ring 18 ns)
+     - from the mean clock arrival
+     - met; port skew 0.164 ns
+     - met; port skew 0.104 ns
+   * - ECO: cells added, removed, moved; nets rerouted
+     - goals: at most 64, exactly the listed 23 (A) or 16 (B), none; at
+       most 200
+     - 45, 23, 0; 185
+     - 51, 16, 0; 124
+   * - Frozen: ports, pins, pin order, outline, placement
+     - unchanged from the same revision's release 1.0
+     - pass
+     - pass
+   * - Cells
+     - about 40,000 (80,000 ceiling)
+     - 41,489 after the patched synthesis, 49,384 placed
+     - the same synthesis; 50,621 placed
+   * - Die area
+     - at most 8,349,600 um2 (2,940 x 2,840 um)
+     - 8,349,600 um2
+     - 2,940 x 2,611 um, 7,676,340 um2
+   * - Static IR drop
+     - 3% per rail
+     - 0.52% (9.4 mV)
+     - 0.55% (10.0 mV)
+   * - DRC, LVS, antennas
+     - clean
+     - clean (DRC 3 of 3, LVS 11 of 11)
+     - clean (DRC 3 of 3, LVS 11 of 11)
+   * - Equivalence with the patched synthesis, crossings
+     - proved, every crossing listed
+     - pass; 924 of 29,557 compare points (FFT stage 3's twiddle
+       products) by 20,000 random cycles, not proved
+     - the same
+   * - Reset-crossing test (``make eco-ring-test``)
+     - fails on release 1.0, passes on 1.1
+     - fails on 1.0 (5 of 5 seeds), passes on 1.1 (runs e02 and r03);
+       also at other clock ratios, 26 of 26 runs each way (run v05)
+     - the same sources
+   * - Gate-level reset test with routed delays at ss and ff (``make
+       eco-ring-gatesim``)
+     - fails on release 1.0, passes on 1.1
+     - fails on 1.0 (2 of 2 runs); on 1.1 every crossing check passes and
+       the test fails on its timing-check rule, on ``pending_error`` at a
+       ring reset (runs v04 and v06) and on flops that a reset clears or
+       a push writes (run v06)
+     - fails on 1.0 (2 of 2); on 1.1 the same, and once on the ring stop's
+       clock gate, with 11 errors (runs v04 and v06)
+   * - Throughput, mapper, drain latency
+     - 1 cycle per bin, 3 cycles per point, 10 cycles
+     - 1.000, 3.000, 8 (bench)
+     - the same sources
+   * - Bench, lines and branches covered, mutants caught (patched sources)
+     - every run passes; 90%, 90%; 85% and 70%
+     - 16 of 16; 99.8%, 98.9%; 90% and 90% of control mutants (survivor
+       96, new, proved equivalent by ``make eco-ring-mutant-proof``)
+     - the same sources
+
+Open points
+-----------
+
+The open points of every release, listed under Release 1.0, still hold.
+Release 1.1 adds the following.
+
+- Revision A's clock-pin slew passes with 2.1 ps to spare (147.9 of 150 ps
+  at tt, runs r02 and r03). Release 1.2 removes this (141.7 ps).
+- The sign-off command's equivalence check does not prove 924 of 29,557
+  compare points, the high product bits of FFT stage 3's twiddle
+  multiplier. It checks them over 20,000 random cycles (runs r02 and r03).
+  The project's own equivalence script, which proves the placed netlist
+  against the RTL in CI, was also run outside make on release 1.1's final
+  netlist of revision A against the patched sources. It ended without an
+  answer after 16 minutes (334 registers without a partner), and it is not
+  part of any make target.
+- The gate-level reset test with routed delays (``make eco-ring-gatesim``,
+  runs v04 and v06) fails, although every crossing check in it passes. A
+  reset that falls within the setup time of an edge of its own domain gives
+  setup violations on flops without a reset. They fall on the
+  ``pending_error`` flops, the register unit's access registers and clock
+  gates, and the entry being pushed. In one case they fall on the ring
+  stop's clock gate, whose unknown output left ``ring_out_data`` unknown
+  for 11 edges with ``ring_out_valid`` low (revision B at ff). The
+  specification gives the reason for each, and the test is kept as it is
+  and listed in signoff/pending. The test runs one clock phase (its driver
+  ran a second one in run v06) and leaves short and overlapping pulses to
+  the zero-delay tests.
+- Entry 0 of each FIFO is kept whole across a reset only by the order of
+  two reset paths (0.24 to 0.79 ns at ff, run v06). Release 1.1 fails the
+  gate-level sweeps in which the reset reaches the push's flops later (run
+  v07). Release 1.2 removes the dependence, and release 1.1 is kept as it
+  was signed off.
+
+Release 1.0
+===========
+
+Release 1.0 is tagged ``v1.0``. Its files are those of commit e349943 for
+revision A and bbe5f44 for revision B. Revision A is signed off. Revision B
+is not, because of a fault in the sign-off command's frozen check.
+
+Contents
+--------
+
+Release 1.0 is the first release of the block. It holds:
+
+- the RTL at full size, frozen at commit 1ce606c, with the outline derived
+  from its measured cell, tap and macro areas, which is now a locked goal,
+- the specification, interface, integration notes and design review, and
+  the bit-exact reference model,
+- the self-checking testbench of twelve runs, which passes the sign-off
+  command's bench, coverage and mutation checks on release 1.0's and
+  release 1.1's sources,
+- the flows of revisions A and B to GDS, with a clock tree built from gate
+  copies on a placed inverter distribution, two ECO stages on the routed
+  layout (hold at the fast corner, slew and setup at the slow one, run
+  e01), decap cells in the fill, and the pin comparison of revision B with
+  revision A,
+- the hand-off views of every layout (GDS, LEF abstract with the L outline,
+  Liberty models at ss and ff, netlist, SPEF, SDC and the pin table), each
+  checked against its layout (``make views-check``),
+- the project's own checks, which are the floorplan and scan targets, a
+  scan shift simulation through all 16 chains, a four-state check of the
+  control outputs after reset, equivalence of the scan-stitched netlist,
+  utilization, and the views' checks.
+
+Release run
+-----------
+
+The release runs are recorded as run r01, and the
+figures of release 1.0 are those of the sign-off runs s06 (revision A) and
+s07 (revision B). The runs ended as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Commit
+     - Verdict
+   * - A
+     - e349943
+     - ``SIGNOFF PASS aclr_sem: 30 passed``
+   * - B
+     - bbe5f44
+     - ``SIGNOFF FAIL aclr_sem_revb (not signed off): 30 passed; failed:
+       frozen``
+
+The sign-off command assigns the two notch pins to the nearest edge of the
+die's bounding box, which moves when the south edge does. The project's pin
+comparison (``make compare-pins REVISION=B``) shows them unchanged. The
+fault is a tool row in signoff/pending. The frozen check was tried again
+with signoff 1.6d on the builds of runs r02 and r03 (``--only frozen``), and
+once more later on the builds of runs r03 and r04. Each time, ``flag_done``
+and ``flag_limit_fail`` read as moved to the bottom edge.
+Releases 1.1 and 1.2 of revision B are judged against their own outline
+and do not meet that fault.
+
+``make signoff`` (and ``make signoff REVISION=B``) still rebuilds release
+1.0 with the figures of runs r01 and s07.
+
+Open points
+-----------
+
+The following points hold for release 1.0 and every later release.
+
+- The plan's clock-tree targets, 2.5 ns of insertion and 250 ps of skew at
+  ss, are missed in both revisions and every release (3.80 ns and 275 ps
+  in A in release 1.2). Three trees were built, and at ss each distribution
+  level across this die costs 0.4 to 0.6 ns (run c02). The chip's tree must
+  balance against the latencies in the timing models (*aclr_sem
+  integration*, section Clocks and resets, run l01).
+- The records of release 1.0 do not give the number of compare points that
+  the sign-off command's equivalence check leaves to random cycles.
+- The LEF abstract gives the L as an ``OVERLAP`` polygon, which a tool
+  reads only if the chip's technology LEF defines that layer.
+- Mutant 29 (a saturation of the last butterfly stage that no input can
+  reach) survives without a proof. Mutants 13 and 108 are caught only by
+  the unit tests, because the top-level bench sees only the ports.
+- Revision B's strip is built to the stated assumption that 47% governs
+  (229 um, rather than a tenth of the free area, 123 um). See *aclr_sem
+  integration*, section Revisions.
+- With ``scan_mode`` high and ring traffic, a reset can leave a response
+  that a later read returns (*aclr_sem design review*, section Review of
+  the reset crossings (release 1.1), finding R5). The ring stop carries no
+  register traffic in scan mode, and no test covers the scan-mode case.
