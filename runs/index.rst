@@ -4,8 +4,9 @@ Runs
 
 runs/signoff.csv holds the main figures of runs s06 (``aclr_sem``), s07
 (``aclr_sem_revb``), s08 (``aclr_sem_eco`` and ``aclr_sem_revb_eco``,
-release 1.1) and s10 (``aclr_sem_eco2`` and ``aclr_sem_revb_eco2``,
-release 1.2), written by the sign-off command's --record; the record check
+release 1.1), s10 (``aclr_sem_eco2`` and ``aclr_sem_revb_eco2``,
+release 1.2) and s11 (``aclr_sem_eco3`` and ``aclr_sem_revb_eco3``,
+release 1.3), written by the sign-off command's --record; the record check
 compares later runs with it.
 
 Each row is one run of the flow or of the sign-off checks that decided
@@ -331,3 +332,34 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 605,984 (A), 610,095 (B)
      - `r04 <r04-release-1.2.rst>`_
+   * - e04
+     - 10b0cc9
+     - release 1.3's ECO, spare groups, both revisions
+     - +0.910 (A), +0.554 (B), the ECO's own timing
+     - 0
+     - +0.432 (A), +0.429 (B) (ss)
+     -
+     - 0
+     - 613,664 (A), 618,023 (B)
+     - `e04 <e04-eco-spares.rst>`_
+   * - s11
+     - 52ab816
+     - sign-off of release 1.3, both revisions
+     - +1.074 (A), +0.712 (B) func
+     - 0
+     - +0.099 (A), +0.093 (B) (ff)
+     -
+     - 0
+     - 613,664 (A), 618,023 (B)
+     - `s11 <s11-signoff-eco3.rst>`_
+   * - r05
+     - bcd8c1f
+     - release 1.3 by ``make eco-spare-signoff``, both revisions, with
+       ``--release``
+     - +1.074 (A), +0.712 (B) func
+     - 0
+     - +0.099 (A), +0.093 (B) (ff)
+     -
+     - 0
+     - 613,664 (A), 618,023 (B)
+     - `r05 <r05-release-1.3.rst>`_
