@@ -104,6 +104,9 @@ once its layouts were built, because that commit's views' check failed on
 the spare flops' tied clock pins; commit bcd8c1f changes only that check
 (run r05).
 
+The continuous-integration script ended ``ci: every check passed`` in a
+clean checkout of commit 1510849 with an empty ``HOME``, in 12 minutes.
+
 Targets
 -------
 
