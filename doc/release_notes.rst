@@ -100,9 +100,9 @@ The project's own checks of both layouts passed in the same run:
 The clock report failed on both layouts, as the pending list says, so the
 target ended ``failed: checks-a checks-b``. The gate-level tests were not
 run on the 1.3 layouts. A first release run on commit d635166 was stopped
-once its layouts were built, because that commit's views' check failed on
-the spare flops' tied clock pins; commit bcd8c1f changes only that check
-(run r05).
+once its layouts were built, because that commit's views' check had
+failed on the spare flops' tied clock pins of run e04's layouts; commit
+bcd8c1f changes only that check and its test (run r05).
 
 The continuous-integration script ended ``ci: every check passed`` in a
 clean checkout of commit 1510849 with an empty ``HOME``, in 12 minutes.
