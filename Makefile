@@ -6,11 +6,22 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 TOP := aclr_sem
+REVISION ?= A
+
+# The 83.3 MHz grade builds either revision from the grade's own copy of the RTL and its own constraints, in a
+# folder of its own (grade/grade.mk)
+GRADE ?=
+ifeq ($(GRADE),)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-FUNC_SDC := constraints/$(TOP).func.sdc
+CONSTRAINTS := constraints/$(TOP)
+else ifeq ($(GRADE),83mhz)
+include grade/vars.mk
+else
+$(error GRADE must be empty or 83mhz, not $(GRADE))
+endif
+FUNC_SDC := $(CONSTRAINTS).func.sdc
 
 # Revision A has the full outline, revision B the outline less the south strip, built in a folder of its own
-REVISION ?= A
 ifeq ($(REVISION),A)
 BUILD ?= build/flow
 IMAGES := doc/images
@@ -19,6 +30,9 @@ BUILD ?= build/flow_b
 IMAGES := $(BUILD)/images
 else
 $(error REVISION must be A or B, not $(REVISION))
+endif
+ifneq ($(GRADE),)
+IMAGES := $(BUILD)/images
 endif
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
@@ -84,8 +98,8 @@ define run_stage
 	printf "stage %s: %.1f s\n" $(1) $$(awk "BEGIN { print $$end - $$start }")
 endef
 
-LAYOUT_ENV = FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) FLOW_VIEWS=$(VIEWS) FLOW_FINAL=$(FINAL) THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_HOOK)
+LAYOUT_ENV = FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) FLOW_VIEWS=$(VIEWS) FLOW_FINAL=$(FINAL) THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK) $(GRADE_LAYOUT_ENV)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_HOOK) $(GRADE_FLOW_COMMON)
 
 # Run-time SRAM views
 $(STAMPS)/views.sum: flow/sram_views.py FORCE
@@ -98,15 +112,17 @@ SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(RESULTS)/1_synth.v SYNTH_REPORTS=$(REPO
   SYNTH_SYNCHRONIZERS=$(RESULTS)/1_synth.synchronizers.txt THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   SYNTH_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
   SYNTH_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)" \
-  SYNTH_DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0" \
+  SYNTH_DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0$(GRADE_SYNTH_DONT_USE)" \
   SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC)
 
 $(STAMPS)/synth.sum: $(SRAM_LIBS) $(SRAM_LEFS) FORCE
-	$(call content_sum,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(SLOW_LIB) $(SRAM_LIBS),$(SYNTH_VERSION); echo effort $(SYNTH_EFFORT))
+	$(call content_sum,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(SLOW_LIB) $(SRAM_LIBS),$(SYNTH_VERSION); echo effort $(SYNTH_EFFORT)$(GRADE_SYNTH_DONT_USE))
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sum
 	$(call run_stage,1_synth,$(SYNTH_ENV) $(SYNTH_COMMAND))
 
-# Layout stages, each from the checkpoint before it
+# Layout stages, each from the checkpoint before it; the clock tree starts from detailed placement, or from the
+# stage that a grade puts after it
+CTS_INPUT ?= 8_detail_place
 define layout_stage
 $(STAMPS)/$(2).sum: $(3) FORCE
 	$$(call content_sum,$(3) flow/$(2).tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
@@ -114,7 +130,8 @@ $(RESULTS)/$(1)_$(2).odb: $(STAMPS)/$(2).sum
 	$$(call run_stage,$(1)_$(2),$(LAYOUT_ENV) $(LAYOUT_COMMAND) flow/$(2).tcl)
 endef
 
-ifeq ($(REVISION),A)
+# A grade lays out both revisions from its own synthesis, as revision A is laid out
+ifneq ($(GRADE)$(filter A,$(REVISION)),)
 $(eval $(call layout_stage,2,floorplan,$(RESULTS)/1_synth.v))
 $(eval $(call layout_stage,3,scan_swap,$(RESULTS)/2_floorplan.odb))
 $(eval $(call layout_stage,4,pdn,$(RESULTS)/3_scan_swap.odb))
@@ -125,7 +142,7 @@ else
 include mk/revision.mk
 endif
 $(eval $(call layout_stage,8,detail_place,$(RESULTS)/7_scan_stitch.odb))
-$(eval $(call layout_stage,9,cts,$(RESULTS)/8_detail_place.odb $(FAST_LIB)))
+$(eval $(call layout_stage,9,cts,$(RESULTS)/$(CTS_INPUT).odb $(FAST_LIB)))
 $(eval $(call layout_stage,10,global_route,$(RESULTS)/9_cts.odb))
 $(eval $(call layout_stage,11,detail_route,$(RESULTS)/10_global_route.odb))
 $(eval $(call layout_stage,12,eco_hold,$(RESULTS)/11_detail_route.odb flow/eco.tcl $(FAST_LIB)))
@@ -184,6 +201,23 @@ scan-sim: $(FINAL)/$(TOP).v
 xcheck: $(FINAL)/$(TOP).v
 	$(XCHECK_COMMAND) $< $(BUILD)/xcheck
 
+# Every path from an SRAM's read data against the specification's read allowance, on the final layout with its
+# extracted wires at the slow corner, in the functional mode of the sign-off constraints; and the check's own test,
+# which needs a layout that passes
+SRAM_READS := $(REPORTS)/sram_read/sram_reads.tsv
+$(SRAM_READS): $(FINAL)/$(TOP).odb scripts/sram_read_timing.tcl $(FUNC_SDC)
+	@mkdir -p $(REPORTS)/sram_read
+	$(LAYOUT_ENV) TIMING_ODB=$(FINAL)/$(TOP).odb TIMING_SPEF=$(REPORTS)/14_final.slow.spef TIMING_SDC=$(FUNC_SDC) \
+	  TIMING_OUT=$(REPORTS)/sram_read $(LAYOUT_COMMAND) scripts/sram_read_timing.tcl > $(REPORTS)/sram_read/timing.log 2>&1 \
+	  || { tail -5 $(REPORTS)/sram_read/timing.log; rm -f $@; exit 1; }
+
+.PHONY: sram-read-check sram-read-check-test
+sram-read-check: $(SRAM_READS)
+	python3 scripts/sram_read_check.py $(SRAM_READS) --out $(REPORTS)/sram_read_check.txt
+
+sram-read-check-test: $(SRAM_READS)
+	bash scripts/sram_read_check_test.sh $(SRAM_READS) $(BUILD)/sram_read_check_test
+
 # Equivalence of the last netlist through global placement, after scan stitching, with the RTL
 $(RESULTS)/7_scan_stitch.v: $(RESULTS)/7_scan_stitch.odb flow/write_netlist.tcl
 	$(call run_stage,7_scan_stitch_netlist,$(LAYOUT_ENV) NETLIST_STAGE=7_scan_stitch $(LAYOUT_COMMAND) flow/write_netlist.tcl)
@@ -216,9 +250,12 @@ power-sources: $(FINAL)/$(TOP).gds scripts/power_sources.py
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(STAMPS) $(VIEWS) $(FINAL)
 
-# Release 1.1's ECO
+# The ECOs of releases 1.1, 1.2 and 1.3, which a grade's own make leaves out
+ifeq ($(GRADE),)
 include eco/ring_reset/eco.mk
 include eco/fifo_order/eco.mk
-
-# Release 1.3's ECO
 include eco/spares/eco.mk
+endif
+
+# The 83.3 MHz grade
+include grade/grade.mk

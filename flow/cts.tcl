@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-load_stage 8_detail_place $closing_corners
+load_stage $cts_input $closing_corners
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -169,6 +169,15 @@ foreach iterm [loads_of $clock_net] {
   set loads [loads_of $output]
   set count [expr {max(1, int(ceil([llength $loads] / double($cluster_size))))}]
   lassign [cluster_points [lmap load $loads { inst_centre [$load getInst] }] $count] centres groups
+
+  # Drop clusters that kept no register, which k-means leaves where two seeds fall on one place
+  set kept [lsort -integer -unique $groups]
+  if {[llength $kept] < $count} {
+    set centres [lmap group $kept { lindex $centres $group }]
+    set groups [lmap group $groups { lsearch -exact -integer $kept $group }]
+    puts "cts: [$gate getName] keeps [llength $kept] of $count clusters, the others empty"
+    set count [llength $kept]
+  }
   for {set index 0} {$index < $count} {incr index} {
     if {$index == 0} {
       set copy $gate
@@ -453,11 +462,15 @@ proc driver_input {net_name} {
 }
 
 set branches {}
-foreach name [concat $cluster_nets $sram_nets] {
-  lappend branches [list clk [driver_input $name] [tree_sinks [$block findNet $name]]]
+# Each branch aims at its clock's target less its advance: the SRAM pins may be clocked ahead of the registers
+foreach name $cluster_nets {
+  lappend branches [list clk [driver_input $name] [tree_sinks [$block findNet $name]] 0.0]
+}
+foreach name $sram_nets {
+  lappend branches [list clk [driver_input $name] [tree_sinks [$block findNet $name]] $sram_clock_advance]
 }
 foreach name $ring_nets {
-  lappend branches [list ring_clk [driver_input $name] [tree_sinks [$block findNet $name]]]
+  lappend branches [list ring_clk [driver_input $name] [tree_sinks [$block findNet $name]] 0.0]
 }
 
 # Pad buffers of a branch stand in a row from its clock input towards its sinks
@@ -482,14 +495,15 @@ proc pad_branch {root sinks cell} {
     -buffer_name clk_pad_$::pad_count -net_name clk_pad_out_$::pad_count
 }
 
-# The target of each clock is its latest branch
+# The target of each clock is its latest branch, with its advance added
 set arrivals [lmap branch $branches { mean_arrival [lindex $branch 2] }]
 set target [dict create]
 foreach branch $branches arrival $arrivals {
   set clock [lindex $branch 0]
+  set aim [expr {$arrival + [lindex $branch 3]}]
   puts [format "cts: branch %-48s before balancing %.3f ns" [lindex $branch 1] $arrival]
-  if {![dict exists $target $clock] || $arrival > [dict get $target $clock]} {
-    dict set target $clock $arrival
+  if {![dict exists $target $clock] || $aim > [dict get $target $clock]} {
+    dict set target $clock $aim
   }
 }
 dict for {clock time} $target {
@@ -499,11 +513,11 @@ dict for {clock time} $target {
 # Delay of each pad cell where it stands, measured on the branches that lag most, each of which needs more than
 # any one pad
 set lagging [lsort -real -decreasing -index 0 [lmap branch $branches arrival $arrivals {
-  list [expr {[dict get $target [lindex $branch 0]] - $arrival}] $branch
+  list [expr {[dict get $target [lindex $branch 0]] - [lindex $branch 3] - $arrival}] $branch
 }]]
 set pad_delay [dict create]
 foreach cell $pad_cells probe [lrange $lagging 0 [expr {[llength $pad_cells] - 1}]] {
-  lassign [lindex $probe 1] clock root sinks
+  lassign [lindex $probe 1] clock root sinks advance
   set before [mean_arrival $sinks]
   pad_branch $root $sinks $cell
   estimate_parasitics -placement
@@ -515,8 +529,8 @@ foreach cell $pad_cells probe [lrange $lagging 0 [expr {[llength $pad_cells] - 1
 for {set round 0} {$round < $pad_rounds} {incr round} {
   set added 0
   foreach branch $branches {
-    lassign $branch clock root sinks
-    set lag [expr {[dict get $target $clock] - [mean_arrival $sinks]}]
+    lassign $branch clock root sinks advance
+    set lag [expr {[dict get $target $clock] - $advance - [mean_arrival $sinks]}]
     set best ""
     set best_error [expr {abs($lag)}]
     dict for {cell delay} $pad_delay {
@@ -535,7 +549,7 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
   estimate_parasitics -placement
 }
 foreach branch $branches {
-  lassign $branch clock root sinks
+  lassign $branch clock root sinks advance
   puts [format "cts: branch %-48s %-8s %5d sinks, mean arrival %.3f ns" $root $clock [llength $sinks] [mean_arrival $sinks]]
 }
 
@@ -556,6 +570,18 @@ tee -variable placement_log -quiet {check_placement -verbose}
 if {[regexp {\[ERROR} $placement_log]} {
   puts $placement_log
   error "cts: the placement is not legal"
+}
+
+# Spare flops, which the tree builder and repair had to leave free, are kept from here on like the rest of their group
+set spare_flops 0
+if {$spare_flop_pattern ne ""} {
+  foreach inst [$block getInsts] {
+    if {[string match $spare_flop_pattern [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr spare_flops
+    }
+  }
+  puts "cts: $spare_flops spare flops kept"
 }
 global_connect
 require_supplies 9_cts

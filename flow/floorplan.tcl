@@ -3,7 +3,7 @@
 source flow/common.tcl
 
 read_libraries
-if {$flow_revision eq "B"} {
+if {$flow_revision eq "B" && !$flow_grade} {
   read_verilog $revision_a_netlist
 } else {
   read_verilog $results/1_synth.v
@@ -64,7 +64,7 @@ proc strip_tree {source} {
   return [llength $cells]
 }
 
-if {$flow_revision eq "B"} {
+if {$flow_revision eq "B" && !$flow_grade} {
   set sources [list [$block findNet clk] [$block findNet ring_clk]]
   foreach inst [$block getInsts] {
     if {[string match *dlclkp* [[$inst getMaster] getName]]} {
@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: netlist cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 
-if {$flow_revision eq "A"} {
+if {$flow_revision eq "A" && !$flow_grade} {
   # Size the L core from the area, then the die around it, both to whole tens of micrometres
   # The core of an L with the notch a quarter of the box, die width w, height a*w and margin m, has the area
   # 3a/4 w^2 - 3m(1+a)/2 w + 3m^2.
@@ -128,15 +128,20 @@ if {$flow_revision eq "A"} {
   set die_bottom 0
   puts "floorplan: outline $die_width x $die_height um, notch from ($notch_x, $notch_y)"
 } else {
-  # Read the die, the notch and the macro places of revision A's final layout
-  set listing [open $revision_a_def]
+  # Read the die, the notch and the macro places of revision A's final layout, or for a grade of the released
+  # layout of its own revision, whose die it keeps whole
+  set source_def [expr {$flow_grade ? $floorplan_def : $revision_a_def}]
+  set listing [open $source_def]
   set old_die {}
   set notch_boxes {}
   set old_macros [dict create]
   set old_tracks [dict create]
+  set old_rows {}
   while {[gets $listing line] >= 0} {
     if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> old_dbu]} {
       continue
+    } elseif {[regexp {^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0} $line -> x y orient count step]} {
+      lappend old_rows [list $x $y $orient $count $step]
     } elseif {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
       set old_die [list $x0 $y0 $x1 $y1]
     } elseif {[regexp {^TRACKS (X|Y) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)} $line -> axis start step layer]} {
@@ -153,7 +158,7 @@ if {$flow_revision eq "A"} {
   close $listing
   if {![info exists old_dbu] || [llength $old_die] != 4 || [llength $notch_boxes] != 1 || [dict size $old_macros] == 0 ||
       [dict size $old_tracks] == 0} {
-    error "floorplan: $revision_a_def lacks its units, its die, its one hard blockage, its macros or its tracks"
+    error "floorplan: $source_def lacks its units, its die, its one hard blockage, its macros or its tracks"
   }
 
   # Cut the strip off revision A's die
@@ -161,7 +166,7 @@ if {$flow_revision eq "A"} {
   if {$die_left != 0} {
     error "floorplan: revision A's die starts at x = $die_left um, not 0"
   }
-  set die_bottom [expr {$old_bottom + $south_strip}]
+  set die_bottom [expr {$flow_grade ? $old_bottom : $old_bottom + $south_strip}]
 
   # Fail if the notch differs from the one the later stages derive from the die's corner
   lassign [lmap value [lindex $notch_boxes 0] { expr {$value / double($old_dbu)} }] old_x old_y old_right old_top
@@ -178,7 +183,7 @@ initialize_floorplan -site $site \
   -die_area [list 0 $die_bottom $die_width $die_height] \
   -core_area [list $core_margin [expr {$die_bottom + $core_margin}] [expr {$die_width - $core_margin}] \
     [expr {$die_height - $core_margin}]]
-if {$flow_revision eq "A"} {
+if {$flow_revision eq "A" && !$flow_grade} {
   source $platform_dir/make_tracks.tcl
 } else {
   # Lay every track where revision A has one, because the tool starts tracks at the die edge, and from the new edge
@@ -265,7 +270,7 @@ proc place_sram {name x top {orient R0}} {
   puts [format "floorplan: %-10s at (%.3f, %.3f) %s" $name $x $y $orient]
 }
 
-if {$flow_revision eq "A"} {
+if {$flow_revision eq "A" && !$flow_grade} {
   lassign [macro_size u_trace0] trace_width trace_height
   lassign [macro_size u_delay_hi] delay_width delay_height
   lassign [macro_size u_history] history_width history_height
@@ -319,6 +324,28 @@ if {$flow_revision eq "A"} {
 
 # Rows around the macros, then taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x 4 -halo_width_y 4
+
+# A grade keeps the released layout's core: fail on any row that differs from it
+if {$flow_grade} {
+  set orient_names {R0 N MX FS MY FN R180 S}
+  set new_rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    if {[dict exists $orient_names $orient]} {
+      set orient [dict get $orient_names $orient]
+    }
+    lappend new_rows [list $x $y $orient [$row getSiteCount] [$row getSpacing]]
+  }
+  set old_sorted [lsort $old_rows]
+  set new_sorted [lsort $new_rows]
+  if {$old_sorted ne $new_sorted} {
+    set missing [lmap row $old_sorted { if {$row ni $new_sorted} { set row } else continue }]
+    set added [lmap row $new_sorted { if {$row ni $old_sorted} { set row } else continue }]
+    error "floorplan: rows differ from $source_def: [llength $old_rows] there, [llength $new_rows] here, missing {[lrange $missing 0 3]}, added {[lrange $added 0 3]}"
+  }
+  puts "floorplan: [llength $new_rows] rows equal to those of $source_def"
+}
 
 # Soft blockages over the narrow channels, which the placer would fill and global routing then overflow at
 proc box_of {inst} {

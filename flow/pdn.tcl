@@ -2,8 +2,8 @@
 
 source flow/common.tcl
 
-# Revision B's netlist comes with its scan flops, so it has no scan stage
-if {$flow_revision eq "B"} {
+# Revision B's netlist comes with its scan flops, so it has no scan stage; a grade's has one in both revisions
+if {$flow_revision eq "B" && !$flow_grade} {
   load_stage 2_floorplan
 } else {
   load_stage 3_scan_swap
@@ -58,13 +58,14 @@ proc met5_straps {path} {
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width $core_strap_width -pitch $core_strap_pitch -offset $core_strap_offset
-if {$flow_revision eq "B"} {
+if {$flow_revision eq "B" || $flow_grade} {
   # Start the met5 pattern with revision A's first core strap that lies wholly inside the new core, so that every
-  # strap keeps its place on the chip's grid
+  # strap keeps its place on the chip's grid; a grade starts it as its released layout does
+  set source_def [expr {$flow_grade ? $floorplan_def : $revision_a_def}]
   set core_left [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
   set core_bottom [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
   set first {}
-  foreach strap [lsort -real -index 2 [met5_straps $revision_a_def]] {
+  foreach strap [lsort -real -index 2 [met5_straps $source_def]] {
     lassign $strap net width y left
     if {$left == $core_left && $y - $width / 2 >= $core_bottom} {
       set first $strap
@@ -118,7 +119,7 @@ foreach inst [macro_instances] {
 save_stage 4_pdn
 
 # Compare the met5 straps with revision A's that lie inside the new core
-if {$flow_revision eq "B"} {
+if {$flow_revision eq "B" && !$flow_grade} {
   set kept {}
   set dropped 0
   foreach strap [met5_straps $revision_a_def] {
@@ -153,4 +154,16 @@ if {$flow_revision eq "B"} {
   foreach strap $repairs {
     puts "pdn: met5 channel strap not in revision A: $strap"
   }
+}
+
+# A grade keeps every met5 shape of its released layout, the SRAM grid's included: fail on any difference
+if {$flow_grade} {
+  set kept [lsort [lmap strap [met5_straps $floorplan_def] { format "%s %.3f %.3f %.3f %.3f" {*}$strap }]]
+  set drawn [lsort [lmap strap [met5_straps $results/4_pdn.def] { format "%s %.3f %.3f %.3f %.3f" {*}$strap }]]
+  if {$kept ne $drawn} {
+    set missing [lmap strap $kept { if {$strap ni $drawn} { set strap } else continue }]
+    set extra [lmap strap $drawn { if {$strap ni $kept} { set strap } else continue }]
+    error "pdn: met5 differs from $floorplan_def, missing {[lrange $missing 0 4]}, added {[lrange $extra 0 4]}"
+  }
+  puts "pdn: [llength $drawn] met5 straps, each where $floorplan_def has it"
 }

@@ -10,7 +10,7 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 lassign [notch_corner $die_width $die_height] notch_x notch_y
 
-if {$flow_revision eq "A"} {
+if {$flow_revision eq "A" && !$flow_grade} {
   # Clock on the west edge, level with the waist of the L
   place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $clock_pin_height] -force_to_die_boundary
 
@@ -48,8 +48,10 @@ if {$flow_revision eq "A"} {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 \
     -exclude left:0-$south_pin_floor -exclude right:* -exclude top:$notch_x-$die_width
 } else {
-  # Read revision A's signal pins as {name layer x0 y0 x1 y1}
-  set listing [open $revision_a_def]
+  # Read revision A's signal pins as {name layer x0 y0 x1 y1}, or for a grade those of the released layout of its own
+  # revision, which stay where they are
+  set source_def [expr {$flow_grade ? $floorplan_def : $revision_a_def}]
+  set listing [open $source_def]
   set old_pins {}
   set names 0
   set inside 0
@@ -85,7 +87,7 @@ if {$flow_revision eq "A"} {
   }
   close $listing
   if {!$inside || $names != $declared || $old_dbu != $dbu} {
-    error "pins: cannot read the pins of $revision_a_def"
+    error "pins: cannot read the pins of $source_def"
   }
 
   # Copy them, and move the south pins onto the new edge at the same x
@@ -98,7 +100,7 @@ if {$flow_revision eq "A"} {
     if {$bterm eq "NULL" || $bterm eq "" || [[$bterm getNet] getSigType] in {POWER GROUND}} {
       error "pins: revision A's pin $name is no signal port of the netlist"
     }
-    if {$y0 == $old_bottom} {
+    if {$y0 == $old_bottom && !$flow_grade} {
       incr y0 $shift
       incr y1 $shift
       incr moved
@@ -122,8 +124,8 @@ if {$flow_revision eq "A"} {
 }
 
 # Close the notch's edge strips on the pin layers, which the floorplan leaves open for the pin placer, except beside
-# the flag pins: revision B copies its pins, and its router laid wires 0.08 um into the strips
-if {$flow_revision eq "B"} {
+# the flag pins: revision B copies its pins, and its router laid wires 0.08 um into the strips; so does a grade
+if {$flow_revision eq "B" || $flow_grade} {
   set die [$block getDieArea]
   lassign [notch_corner [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] notch_x notch_y
   set right [expr {[$die xMax] / double($dbu)}]

@@ -102,6 +102,7 @@ set clock_pin_height 1400.0
 
 # Placement
 set place_density 0.5
+set global_place_options {}
 set tap_distance 14
 
 # Scan
@@ -138,6 +139,10 @@ set pad_spacing 15.0
 set clock_max_skew 0.15
 set skew_target 0.25
 set insertion_target 2.5
+# How much earlier than the registers the SRAM clock pins are clocked, in ns at ss
+set sram_clock_advance 0.0
+# Spare flops, kept only once the tree is built (none in the releases, whose spares came by ECO)
+set spare_flop_pattern ""
 
 # Timing repair after the tree and after global routing
 set setup_margin 0.1
@@ -173,9 +178,15 @@ set flow_revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISI
 if {$flow_revision ni {A B}} {
   error "settings: no revision $flow_revision"
 }
-if {$flow_revision eq "B"} {
+# A grade is a new layout of either revision from its own synthesis, in the outline, pins and met5 of a released
+# layout of that revision; its settings follow all others. Only the releases read revision A's netlist.
+set flow_grade [expr {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""}]
+set cts_input 8_detail_place
+if {$flow_revision eq "B" && !$flow_grade} {
   set revision_a_netlist $::env(FLOW_REVISION_A_NETLIST)
   set revision_a_def $::env(FLOW_REVISION_A_DEF)
+}
+if {$flow_revision eq "B"} {
   set south_strip 229.0
   set south_macro_channel 60.0
 
@@ -192,3 +203,8 @@ if {$flow_revision eq "B"} {
 # repair. A margin of 30% strung two dozen buffers on long SRAM address nets and broke setup by up to 3.9 ns.
 set eco_hold_margin 0.1
 set eco_slew_margin 20
+
+# Settings of a grade, last, so that they take the place of any above
+if {$flow_grade} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -22,7 +22,7 @@ views: $(HANDOFF_VIEWS)
 # The views are made from whatever $(FINAL) holds, so run make final first. A content sum of those files stands in
 # for the flow's own rules, which would rebuild a layout that was copied into a build folder.
 HANDOFF_INPUTS := $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).gds $(SRAM_LIBS) $(SRAM_LEFS)
-HANDOFF_TCL := flow/common.tcl flow/settings.tcl $(LAYOUT_HOOK) /opt/signoff/sdc.tcl
+HANDOFF_TCL := flow/common.tcl flow/settings.tcl $(LAYOUT_HOOK) /opt/signoff/sdc.tcl $(GRADE_FLOW_COMMON)
 
 $(STAMPS)/handoff.sum: FORCE
 	@for file in $(HANDOFF_INPUTS); do \
@@ -60,9 +60,9 @@ $(foreach pair,$(HANDOFF_CORNERS),\
 
 # Constraints of each mode, resolved with every corner loaded
 define handoff_mode
-$(HANDOFF)/$(TOP).$(1).sdc: constraints/$(TOP).$(1).sdc $(HANDOFF_SPEFS) $(STAMPS)/handoff.sum flow/views_constraints.tcl \
+$(HANDOFF)/$(TOP).$(1).sdc: $(CONSTRAINTS).$(1).sdc $(HANDOFF_SPEFS) $(STAMPS)/handoff.sum flow/views_constraints.tcl \
   $(HANDOFF_TCL)
-	$$(call run_stage,views_$(1),$$(LAYOUT_ENV) VIEWS_MODE=$(1) VIEWS_MODE_SDC=constraints/$(TOP).$(1).sdc VIEWS_SDC=$$@ \
+	$$(call run_stage,views_$(1),$$(LAYOUT_ENV) VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(CONSTRAINTS).$(1).sdc VIEWS_SDC=$$@ \
 	  VIEWS_SPEFS="$(HANDOFF_SPEF_LIST)" $$(LAYOUT_COMMAND) flow/views_constraints.tcl)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
