@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pins of revision B's layout against revision A's."""
+"""Pins of revision B's layout against revision A's, or of a layout against another of the same outline."""
 
 import argparse
 import sys
@@ -152,16 +152,20 @@ def describe(shapes):
     return ", ".join("%s (%s %s) (%s %s)" % (layer, *(float(value) for value in box)) for layer, *box in shapes)
 
 
-def compare(old_path, new_path):
+def compare(old_path, new_path, same_outline=False):
     lines = []
     faults = []
     old_die, old_pins = read_def(old_path)
     new_die, new_pins = read_def(new_path)
     print("compare_pins: %d pins in %s, %d in %s" % (len(old_pins), old_path, len(new_pins), new_path), flush=True)
 
-    # Outline: the same but for a higher south edge
+    # Outline: the same but for a higher south edge, or the very same
     strip = new_die[1] - old_die[1]
-    if (old_die[0], old_die[2], old_die[3]) != (new_die[0], new_die[2], new_die[3]) or strip <= 0:
+    if same_outline:
+        if new_die != old_die:
+            faults.append("the die %s is not the reference die %s"
+                          % ([float(v) for v in new_die], [float(v) for v in old_die]))
+    elif (old_die[0], old_die[2], old_die[3]) != (new_die[0], new_die[2], new_die[3]) or strip <= 0:
         faults.append("the die %s is not the reference die %s with its south edge moved north"
                       % ([float(v) for v in new_die], [float(v) for v in old_die]))
     lines.append("strip_um\t%g" % float(strip))
@@ -200,13 +204,15 @@ def compare(old_path, new_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reference", help="revision A's final DEF")
-    parser.add_argument("layout", help="revision B's DEF")
+    parser.add_argument("reference", help="revision A's final DEF, or with --same-outline any reference")
+    parser.add_argument("layout", help="revision B's DEF, or with --same-outline a layout of the reference's outline")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="the die must equal the reference's, and every pin keep its shapes")
     parser.add_argument("--out")
     args = parser.parse_args()
 
     try:
-        lines, faults = compare(args.reference, args.layout)
+        lines, faults = compare(args.reference, args.layout, args.same_outline)
     except (OSError, ValueError, IndexError, Unreadable) as error:
         lines, faults = [], ["cannot read the pins: %s" % error]
     lines += ["FAIL %s" % fault for fault in faults]

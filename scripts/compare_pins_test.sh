@@ -2,13 +2,14 @@
 # Pin comparison test
 
 set -euo pipefail
-if [ $# -ne 3 ]; then
-  echo "usage: compare_pins_test.sh REFERENCE.def LAYOUT.def WORK_DIR" >&2
+if [ $# -lt 3 ] || [ $# -gt 4 ] || { [ $# -eq 4 ] && [ "$4" != "--same-outline" ]; }; then
+  echo "usage: compare_pins_test.sh REFERENCE.def LAYOUT.def WORK_DIR [--same-outline]" >&2
   exit 2
 fi
 reference=$1
 layout=$2
 work=$3
+mode=("${@:4}")
 mkdir -p "$work"
 
 # Keep the layout's header and pins, all that the check reads
@@ -50,7 +51,7 @@ expect() {
     return
   fi
   local got=pass
-  python3 scripts/compare_pins.py "$reference" "$file" > "$file.log" 2>&1 || got=fail
+  python3 scripts/compare_pins.py "${mode[@]}" "$reference" "$file" > "$file.log" 2>&1 || got=fail
   if [ "$got" = "$want" ]; then
     echo "compare_pins_test: $case: ${want}ed as expected ($(tail -1 "$file.log"))"
     passed=$((passed + 1))
@@ -83,6 +84,12 @@ expect fail "pins section cut short" "$work/truncated.def"
 
 sed '0,/+ LAYER met2 ( -70 -242 ) ( 70 243 )/ s//+ LAYER met2 ( -70 -242 )/' "$base" > "$work/garbled.def"
 expect fail "pin shape with one corner" "$work/garbled.def"
+
+# A layout of the same outline: a die whose south edge moved north by one row fails
+if [ ${#mode[@]} -gt 0 ]; then
+  awk '/^DIEAREA / { $4 += 2720 } { print }' "$base" > "$work/die_moved.def"
+  expect fail "die's south edge one row north" "$work/die_moved.def"
+fi
 
 echo "compare_pins_test: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,187 @@
+# The 83.3 MHz grade: clk at 12.0 ns, a new layout of each revision from the grade's synthesis, in the outline,
+# signal pins, pin order and met5 straps of that revision's release 1.3 layout
+
+GRADE_BUILD ?= build/grade
+GRADE_STAMPS := $(GRADE_BUILD)/stamps
+GRADE_SOURCE_RTL := build/eco/fifo_order/rtl
+GRADE_RTL_NAMES := $(notdir $(sort $(wildcard rtl/*.sv)))
+
+# Spare groups as in release 1.3: the same contents, the plan radius 15 um under the 250 um goal
+GRADE_SPARE_CONTENTS := conb_1,inv_2,inv_4,buf_4,nand2_2,nor2_2,a21oi_2,o21ai_2,mux2_2,xor2_2,dfxtp_1,dfrtp_1
+GRADE_SPARE_RADIUS := 235
+GRADE_SPARE_LIMIT := 250
+
+# Own checks of a grade layout, beside the sign-off command; revision B's also compare its pins with revision A's grade
+GRADE_OWN_CHECKS := clock-report utilization scan-sim xcheck equiv check-floorplan views-check sram-read-check \
+  sram-read-check-test spare-distance compare-pins-release compare-pins-release-test
+
+# Make of one revision of the grade
+grade_make = $(MAKE) GRADE=83mhz REVISION=$(1)
+
+ifeq ($(GRADE),)
+.PHONY: grade grade-a grade-b grade-rtl grade-bench grade-gap grade-sram-read-1.3 grade-views grade-checks-a grade-checks-b \
+  grade-signoff grade-early
+
+# Both revisions' layouts to GDS, each after the release 1.3 layout of its revision
+grade: grade-a grade-b
+grade-a:
+	$(MAKE) eco-spare-a
+	$(call grade_make,A) final
+grade-b:
+	$(MAKE) eco-spare-b
+	$(call grade_make,B) final
+
+# The grade's RTL, and the testbench on it at 12.0 ns
+grade-rtl:
+	$(call grade_make,A) grade-rtl-files
+grade-bench: grade-rtl
+	bash grade/run_bench.sh
+
+# The gap: release 1.3's routed layouts timed at 12.0 ns, in func at ss with their extracted wires, by unit, by
+# class of path and by SRAM read; and the read allowance check on release 1.3's layouts at their own 13.333 ns
+GRADE_GAP_ENV = FLOW_RESULTS=$(GRADE_BUILD)/gap_$(1) FLOW_REPORTS=$(GRADE_BUILD)/gap_$(1) FLOW_VIEWS=build/eco/spares/$(1)/views \
+  THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK) TIMING_ODB=build/eco/spares/$(1)/final/$(TOP).odb \
+  TIMING_SPEF=build/eco/spares/$(1)/reports/14_final.slow.spef
+grade-gap: eco-spare
+	@for rev in a b; do \
+	  mkdir -p $(GRADE_BUILD)/gap_$$rev; \
+	  $(call GRADE_GAP_ENV,$$rev) TIMING_SDC=constraints/$(TOP)_83mhz.func.sdc TIMING_OUT=$(GRADE_BUILD)/gap_$$rev \
+	    $(LAYOUT_COMMAND) scripts/sram_read_timing.tcl > $(GRADE_BUILD)/gap_$$rev/timing.log 2>&1 \
+	    || { tail -5 $(GRADE_BUILD)/gap_$$rev/timing.log; exit 1; }; \
+	  echo "grade-gap: release 1.3 revision $$rev at 12.0 ns"; \
+	  grep "^timing:" $(GRADE_BUILD)/gap_$$rev/timing.log; \
+	  head -12 $(GRADE_BUILD)/gap_$$rev/gap.classes.tsv; \
+	  python3 scripts/sram_read_check.py $(GRADE_BUILD)/gap_$$rev/sram_reads.tsv --out $(GRADE_BUILD)/gap_$$rev/sram_read_check.txt \
+	    | tail -1 || true; \
+	done
+grade-sram-read-1.3: eco-spare
+	@failed=""; \
+	for rev in a b; do \
+	  mkdir -p $(GRADE_BUILD)/release_1.3_$$rev; \
+	  $(call GRADE_GAP_ENV,$$rev) TIMING_SDC=constraints/$(TOP).func.sdc TIMING_OUT=$(GRADE_BUILD)/release_1.3_$$rev \
+	    $(LAYOUT_COMMAND) scripts/sram_read_timing.tcl > $(GRADE_BUILD)/release_1.3_$$rev/timing.log 2>&1 \
+	    || { tail -5 $(GRADE_BUILD)/release_1.3_$$rev/timing.log; exit 1; }; \
+	  python3 scripts/sram_read_check.py $(GRADE_BUILD)/release_1.3_$$rev/sram_reads.tsv \
+	    --out $(GRADE_BUILD)/release_1.3_$$rev/sram_read_check.txt | tail -4 || failed="$$failed $$rev"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade-sram-read-1.3: release 1.3 misses the read allowance in:$$failed" >&2; exit 1; fi
+
+# Hand-off views and own checks of each revision's grade layout
+grade-views: grade
+	$(call grade_make,A) views
+	$(call grade_make,B) views
+grade-checks-a: grade-a
+	@failed=""; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  $(call grade_make,A) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade-checks-a: failed:$$failed" >&2; exit 1; fi; \
+	echo "grade-checks-a: all passed"
+grade-checks-b: grade-b grade-a
+	@failed=""; \
+	for check in $(GRADE_OWN_CHECKS) compare-pins-grade-a compare-pins-grade-a-test; do \
+	  $(call grade_make,B) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade-checks-b: failed:$$failed" >&2; exit 1; fi; \
+	echo "grade-checks-b: all passed"
+
+# The grade from a clean build: release 1.3's layouts, both grade layouts, both sign-off configurations side by
+# side at half the threads each, and meanwhile the bench at 12.0 ns and the own checks of both layouts; every check
+# runs, and any failure fails the target at the end
+GRADE_SIGNOFF_JOBS ?= 4
+GRADE_SIGNOFF_ARGS ?=
+grade-signoff:
+	rm -rf $(GRADE_BUILD) build/signoff/83mhz_a build/signoff/83mhz_b
+	$(MAKE) grade THREADS=$(THREADS)
+	$(call grade_make,A) power-sources
+	$(call grade_make,B) power-sources
+	@mkdir -p build/signoff
+	@failed=""; \
+	signoff run signoff/$(TOP)_83mhz.toml --out build/signoff/83mhz_a -j $(GRADE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) \
+	  > build/signoff/83mhz_a.log 2>&1 & a=$$!; \
+	signoff run signoff/$(TOP)_83mhz_revb.toml --out build/signoff/83mhz_b -j $(GRADE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) \
+	  > build/signoff/83mhz_b.log 2>&1 & b=$$!; \
+	$(MAKE) grade-bench || failed="$$failed grade-bench"; \
+	$(MAKE) grade-checks-a THREADS=2 || failed="$$failed checks-a"; \
+	$(MAKE) grade-checks-b THREADS=2 || failed="$$failed checks-b"; \
+	wait $$a || failed="$$failed sign-off-a"; \
+	wait $$b || failed="$$failed sign-off-b"; \
+	tail -n 1 build/signoff/83mhz_a.log build/signoff/83mhz_b.log; \
+	if [ -n "$$failed" ]; then echo "make grade-signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make grade-signoff: all passed"
+
+# For continuous integration: revision A of the grade through detailed placement with the floorplan check, the
+# sign-off command's early checks on it, and equivalence of its stitched netlist with the grade's RTL
+grade-early:
+	$(MAKE) eco-spare-a
+	$(call grade_make,A) place check-floorplan equiv early
+
+else
+# ---------------------------------------------------------------------------------------------------------------
+# The grade's own make: the stage rules of the main Makefile, with the grade's RTL, constraints and settings
+
+ifeq ($(REVISION),A)
+SIGNOFF_CONFIG := signoff/$(TOP)_83mhz.toml
+POWER_SOURCES := signoff/$(TOP)_83mhz.power.toml
+else
+SIGNOFF_CONFIG := signoff/$(TOP)_83mhz_revb.toml
+POWER_SOURCES := signoff/$(TOP)_83mhz_revb.power.toml
+endif
+SIGNOFF_OUT := build/signoff/83mhz_$(GRADE_REV)
+
+OWN_CHECKS := $(GRADE_OWN_CHECKS)
+
+.PHONY: grade-rtl-files spare-distance compare-pins-release compare-pins-release-test compare-pins-grade-a \
+  compare-pins-grade-a-test
+grade-rtl-files: $(RTL_FILES)
+
+# The grade's copy of release 1.2's sources, which the releases' make patches from release 1.0's; a patch of the
+# grade's own would go on top
+GRADE_RTL_PATCH := $(wildcard grade/rtl.patch)
+$(GRADE_STAMPS)/rtl.sum: FORCE
+	$(MAKE) GRADE= REVISION=A BUILD=build/flow eco-order-rtl
+	$(call content_sum,$(addprefix $(GRADE_SOURCE_RTL)/,$(GRADE_RTL_NAMES)) $(GRADE_RTL_PATCH))
+$(RTL_FILES) &: $(GRADE_STAMPS)/rtl.sum
+	rm -rf $(GRADE_BUILD)/rtl
+	mkdir -p $(GRADE_BUILD)/rtl
+	cp $(addprefix $(GRADE_SOURCE_RTL)/,$(GRADE_RTL_NAMES)) $(GRADE_BUILD)/rtl/
+	$(if $(GRADE_RTL_PATCH),patch --no-backup-if-mismatch -s -p1 -d $(GRADE_BUILD)/rtl < $(GRADE_RTL_PATCH))
+	touch $(RTL_FILES)
+$(STAMPS)/synth.sum: $(RTL_FILES)
+
+# The release 1.3 layout whose outline the grade keeps, made by the releases' make
+$(GRADE_FLOORPLAN_DEF):
+	$(MAKE) GRADE= REVISION=A BUILD=build/flow eco-spare-$(GRADE_REV)
+
+# Spare groups, planned on the detailed placement and legalized before the clock tree
+GRADE_SPARE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+$(RESULTS)/8_spares.plan.tcl: $(RESULTS)/8_detail_place.odb scripts/spare_groups.py
+	python3 scripts/spare_groups.py plan $(RESULTS)/8_detail_place.def --lef $(GRADE_SPARE_LEFS) \
+	  --radius $(GRADE_SPARE_RADIUS) --plan $@ > $(REPORTS)/8_spares.plan.txt
+$(STAMPS)/spares.sum: $(RESULTS)/8_spares.plan.tcl FORCE
+	$(call content_sum,$(RESULTS)/8_detail_place.odb $(RESULTS)/8_spares.plan.tcl grade/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+$(RESULTS)/8_spares.odb: $(STAMPS)/spares.sum
+	$(call run_stage,8_spares,$(LAYOUT_ENV) SPARE_PLAN=$(RESULTS)/8_spares.plan.tcl $(LAYOUT_COMMAND) grade/spares.tcl)
+
+# Every logic cell of the final layout within 250 um of a spare group, each group whole and tied
+spare-distance: $(FINAL)/$(TOP).def
+	@mkdir -p $(REPORTS)
+	python3 scripts/spare_groups.py measure $< --lef $(GRADE_SPARE_LEFS) --limit $(GRADE_SPARE_LIMIT) \
+	  --contents $(GRADE_SPARE_CONTENTS) | tee $(REPORTS)/spare_distance.txt
+
+# Every signal pin as in release 1.3's layout of the same revision, and the check's own test
+compare-pins-release: $(FINAL)/$(TOP).def
+	@mkdir -p $(REPORTS)
+	python3 scripts/compare_pins.py --same-outline $(GRADE_FLOORPLAN_DEF) $< --out $(REPORTS)/compare_pins_release.txt
+compare-pins-release-test: $(FINAL)/$(TOP).def
+	bash scripts/compare_pins_test.sh $(GRADE_FLOORPLAN_DEF) $< $(BUILD)/compare_pins_release_test --same-outline
+
+# Revision B's grade against revision A's grade on the edges that B keeps, and the check's own test
+GRADE_A_DEF := $(GRADE_BUILD)/a/final/$(TOP).def
+compare-pins-grade-a: $(FINAL)/$(TOP).def
+	@mkdir -p $(REPORTS)
+	python3 scripts/compare_pins.py $(GRADE_A_DEF) $< --out $(REPORTS)/compare_pins_grade_a.txt
+compare-pins-grade-a-test: $(FINAL)/$(TOP).def
+	bash scripts/compare_pins_test.sh $(GRADE_A_DEF) $< $(BUILD)/compare_pins_grade_a_test
+
+endif

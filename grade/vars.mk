@@ -1,0 +1,15 @@
+# Variables of the 83.3 MHz grade's own make (GRADE=83mhz), set ahead of the revision's: its folder, its copy of the
+# RTL, its constraints, and the release 1.3 layout of the same revision whose outline, pins and met5 it keeps
+
+GRADE_BUILD := build/grade
+GRADE_REV := $(if $(filter B,$(REVISION)),b,a)
+BUILD ?= $(GRADE_BUILD)/$(GRADE_REV)
+RTL_FILES := $(addprefix $(GRADE_BUILD)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
+CONSTRAINTS := constraints/$(TOP)_83mhz
+GRADE_FLOORPLAN_DEF := build/eco/spares/$(GRADE_REV)/final/$(TOP).def
+GRADE_LAYOUT_ENV = FLOW_REVISION=$(REVISION) FLOW_GRADE_SETTINGS=grade/settings.tcl FLOW_FLOORPLAN_DEF=$(GRADE_FLOORPLAN_DEF)
+GRADE_FLOW_COMMON := grade/settings.tcl $(GRADE_FLOORPLAN_DEF)
+CTS_INPUT := 8_spares
+# No flip-flop with an enable pin: its scan twin's setup at ss (about 0.95 ns) took the SRAM reads past their allowance
+grade_empty :=
+GRADE_SYNTH_DONT_USE := $(grade_empty) sky130_fd_sc_hd__edfxtp_1
