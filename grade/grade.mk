@@ -15,8 +15,12 @@ GRADE_SPARE_LIMIT := 250
 GRADE_OWN_CHECKS := clock-report utilization scan-sim xcheck equiv check-floorplan views-check sram-read-check \
   sram-read-check-test spare-distance compare-pins-release compare-pins-release-test
 
-# Make of one revision of the grade
+# Make of one revision of the grade, and the same for a check, which takes the built layout as it stands
 grade_make = $(MAKE) GRADE=83mhz REVISION=$(1)
+grade_folder = $(GRADE_BUILD)/$(if $(filter B,$(1)),b,a)
+grade_check_make = $(call grade_make,$(1)) -o $(grade_folder)/final/$(TOP).def -o $(grade_folder)/final/$(TOP).v \
+  -o $(grade_folder)/final/$(TOP).odb -o $(grade_folder)/final/$(TOP).gds -o $(grade_folder)/results/1_synth.v \
+  -o $(grade_folder)/results/7_scan_stitch.odb -o $(grade_folder)/results/8_detail_place.odb
 
 ifeq ($(GRADE),)
 .PHONY: grade grade-a grade-b grade-rtl grade-bench grade-gap grade-sram-read-1.3 grade-views grade-checks-a grade-checks-b \
@@ -68,19 +72,19 @@ grade-sram-read-1.3: eco-spare
 
 # Hand-off views and own checks of each revision's grade layout
 grade-views: grade
-	$(call grade_make,A) views
-	$(call grade_make,B) views
+	$(call grade_check_make,A) views
+	$(call grade_check_make,B) views
 grade-checks-a: grade-a
 	@failed=""; \
 	for check in $(GRADE_OWN_CHECKS); do \
-	  $(call grade_make,A) $$check || failed="$$failed $$check"; \
+	  $(call grade_check_make,A) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "grade-checks-a: failed:$$failed" >&2; exit 1; fi; \
 	echo "grade-checks-a: all passed"
 grade-checks-b: grade-b grade-a
 	@failed=""; \
 	for check in $(GRADE_OWN_CHECKS) compare-pins-grade-a compare-pins-grade-a-test; do \
-	  $(call grade_make,B) $$check || failed="$$failed $$check"; \
+	  $(call grade_check_make,B) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "grade-checks-b: failed:$$failed" >&2; exit 1; fi; \
 	echo "grade-checks-b: all passed"
