@@ -554,3 +554,83 @@ cases that held.
      - none
      - none
      - ring reset test at all clock ratios, write order test
+
+
+Review of the 83.3 MHz grade's plan (release 2.0)
+=================================================
+
+The plan of the grade (a new layout of both revisions at 12.0 ns in
+release 1.3's outlines and pins, with the testbench fixed as released) was
+read against the requirements and the project's flow, constraints and
+specification before work on the grade began. G1 to G5 are its findings;
+each is fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Revision A's floorplan sizes the die from the synthesized cell area
+       at 42%. A grade netlist 1% larger widens the die to 2,950 um
+       (8,378,000 um2, over the outline goal) and moves the notch to
+       x = 1,475 um, with the flag, readout and ring pins.
+     - high
+     - The grade takes the die, core, notch, rows, macros and every signal
+       pin from release 1.3's layout of the same revision
+       (flow/floorplan.tcl and flow/pins.tcl in grade mode), and its
+       floorplan stage fails on any row that differs. The grade's netlist
+       is 7% larger than release 1.2's (45,357 against 41,334 cells).
+     - frozen check (ports, pins, pin order, outline) against release
+       1.3's DEF in both grade configurations; ``compare-pins-release``
+       and its test
+   * - G2
+     - Spare groups placed after global placement with ``dont_touch``
+       flops stop the tree builder, and revision B's flow reads revision
+       A's final netlist, so B would carry A's 62 groups as loose cells
+       beside its own 64.
+     - medium
+     - Spare flops are kept (``dont_touch``) only after the clock tree and
+       its repair (flow/cts.tcl, ``spare_flop_pattern``); both revisions
+       run the whole flow from the grade's synthesis, before any spare,
+       and each places its own groups (grade/spares.tcl).
+     - ``spare-distance`` on both grade layouts (group contents, ties and
+       distances)
+   * - G3
+     - The SRAM grid adds two met5 ``vccd1`` stripes over the macros,
+       which are supply pins of the block. A moved macro moves them, and
+       neither the pin comparison (signal pins) nor the keep list sees it.
+     - medium
+     - Every macro stays where release 1.3 has it, and the power grid
+       stage fails unless every met5 shape equals release 1.3's; the
+       frozen table holds met5 with ``layers``.
+     - frozen check with ``layers = ["met5"]`` in both grade
+       configurations; the power grid stage's comparison
+   * - G4
+     - The period stands in files that the releases and the locked
+       testbench share (the func SDC at 13.333 ns with its 12.9 ns reset
+       bound, design.json, the bench script's +period_ns). Changed in
+       place, releases 1.0 to 1.3 are timed at 12.0 ns and the lock fails.
+     - high
+     - The grade has its own SDCs (constraints/aclr_sem_83mhz.*),
+       design.json and settings (grade/), and a bench command at 12.0 ns
+       outside tb/ (grade/run_bench.sh).
+     - rebuilds of releases 1.0 to 1.3 with their DEFs byte for byte, and
+       the lock check (run r06)
+   * - G5
+     - The SRAMs' Liberty is typical only and times a read at about
+       0.53 ns, while the specification allows 3 ns; with the SDC's 10%
+       derate the logic after a read has about 2.1 ns at 12.0 ns, not the
+       2.4 ns first planned, and the timer can pass a path that misses the
+       allowance by 0.4 ns.
+     - high
+     - An own check (scripts/sram_read_check.py) that every path from an
+       SRAM's read data keeps setup slack of at least the allowance less
+       the timed delay, plus 0.3 ns; the grade's layout constraints assign
+       the read arcs 3 ns, so that placement and repair work to it.
+     - ``sram-read-check`` and its test on both grade layouts; the same
+       check fails on release 1.3's layouts at their own period (run f01)

@@ -1100,3 +1100,138 @@ block has 41,180 cells at N = 256 and 38,637 at N = 128, so N stays 256.
 
 The ceiling is 80,000 cells. Figures in this document that rest on the
 typical-only SRAM models are estimates.
+
+
+The 83.3 MHz grade
+==================
+
+The chip's faster product runs ``clk`` at 83.3 MHz (12.0 ns), at the same
+slow corner (ss_100C_1v60, 5% OCV, 400 ps setup and 50 ps hold
+uncertainty). The block then takes complex samples at 41.7 MS/s, one every
+two cycles. Everything else stays: ``ring_clk`` and scan shift at 25 MHz,
+the port budgets in ns, the 3% static IR drop with 5 mW for each SRAM,
+met1 to met4 for signals, the throughput, mapper and latency goals in
+cycles, and the function of release 1.3 (release 1.0's RTL with the
+patches of releases 1.1 and 1.2). The grade is release 2.0. It drops into
+the chip where release 1.3 sits: each revision keeps the outline, every
+signal pin (name, layer and rectangle), the pin order and the met5 straps
+of its release 1.3 layout.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.3
+     - Grade
+     - Why
+   * - ``clk``
+     - 13.333 ns
+     - 12.0 ns
+     - the product's clock
+   * - Reset bound in func
+     - 12.9 ns
+     - 11.6 ns
+     - one period less the setup uncertainty
+   * - SRAM falling edge
+     - 6.667 ns
+     - 6.0 ns
+     - half the period
+   * - Synthesis
+     - flip-flops with an enable pin where the RTL loads under an enable
+     - no flip-flop with an enable pin: a multiplexer before a plain one
+     - the scan twin of the enable flip-flop, ``sedfxtp_1``, has a setup
+       time of 0.92 to 0.98 ns at ss, against 0.43 ns for ``sdfxtp_1``,
+       and the SRAM reads cannot spare the difference
+   * - Layout constraints
+     - the sign-off constraints
+     - the sign-off constraints with every SRAM read arc assigned 3 ns
+       (constraints/aclr_sem_83mhz.layout.sdc), and setup repaired to
+       +0.3 ns
+     - the typical-only SRAM model hides the read allowance (Memories)
+       from the timer
+   * - Floorplan, power grid, pins
+     - revision A sized from its cell area
+     - taken from release 1.3's layout of the same revision, and each
+       stage fails on a difference
+     - the grade must drop in where release 1.3 sits
+   * - Global placement of revision B
+     - timing-driven
+     - timing- and routing-driven
+     - the accumulator's channel between the trace rows overflowed global
+       routing by 58 in revision B
+   * - Spare groups
+     - added by ECO (release 1.3)
+     - placed after detailed placement, before the clock tree
+     - the same contents and rule as release 1.3
+   * - RTL
+     - release 1.2's
+     - release 1.2's, unchanged
+     - no report showed a path that synthesis and layout could not close
+
+Budgets at 12.0 ns
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Logic per ``clk`` stage
+     - about 9.2 ns at ss, after clock-to-output, setup, uncertainty, OCV
+       and the scan multiplexer
+   * - Logic and wire after an SRAM read
+     - 6.0 ns less the 3 ns read allowance, 0.4 ns uncertainty, the
+       capturing flip-flop's setup (0.43 ns) and the 0.3 ns margin: about
+       1.9 ns
+   * - Samples in (``iq_*``), flags out
+     - 5.3 ns outside, 6.7 ns inside
+   * - LO handshake (``lo_*``)
+     - 6.7 ns outside, 5.3 ns inside
+   * - Trace readout (``rd_*``)
+     - 6.0 ns outside, 6.0 ns inside
+   * - Register ring (``ring_*``, ``ring_clk``)
+     - 18 ns outside, 22 ns inside
+   * - Crossings between the clocks
+     - 10.0 ns, under one ``clk`` period less its uncertainty (11.6 ns)
+   * - Last FFT bin to last trace write
+     - 10 cycles (120 ns), 8 used (96 ns)
+   * - Mapper, throughput
+     - 3 cycles per point; one N-bin frame every N cycles
+   * - Clock tree
+     - the plan's 250 ps skew and 2.5 ns insertion delay at ss
+
+Plan by class
+-------------
+
+Run f01 timed release 1.3's routed layouts at 12.0 ns: A missed by
+0.42 ns and B by 0.78 ns, in the FFT butterflies and twiddle multipliers,
+the mapper with its FMA, the framer's window products and the power unit;
+the accumulator's forwarding loop kept +0.76 and +0.54 ns, the ports more
+than 1.7 ns, the crossings more than 5 ns. Every path from an SRAM's read
+data met the typical model's timing, but 111 (A) and 137 (B) of 304 missed
+the 3 ns read allowance with its margin. Each class was decided as
+follows (runs f01 and f02):
+
+- Synthesis. The grade is synthesized from its RTL with ``clk`` at 12.0 ns
+  and no enable flip-flop. The arithmetic classes (butterflies, twiddle
+  multipliers, FMA, window products, power) closed in the first layout
+  with more than 0.4 ns in hand, so the adders were not rebuilt otherwise.
+- Placement and floorplan. The floorplan is release 1.3's. The layout
+  constraints give every SRAM read arc its 3 ns allowance, so that
+  placement and repair shorten the read paths: their inverter chains on
+  the long wires from the macros fell from 0.82 to 0.20 ns. Revision B
+  places for routing too.
+- Clock tree. The tree is the releases' (Clocking): gate copies and
+  clusters on a placed inverter distribution, every branch balanced to the
+  latest. The SRAM clock pins stay balanced with the registers: clocking
+  them earlier would give the reads time, but a macro's read data stay
+  valid only until just after its next rising edge, so a register clocked
+  after the macro could take the next word; the setting
+  (``sram_clock_advance``) stays 0. The plan's 2.5 ns and 250 ps are
+  missed as in the releases (3.87 ns and 272 ps in A at ss), for the same
+  reasons; budgets count from the mean arrival at the registers.
+- RTL. Not changed: after the changes above every class closed with the
+  releases' margins.
