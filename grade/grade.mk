@@ -119,6 +119,7 @@ grade-signoff:
 grade-early:
 	$(MAKE) eco-spare-a
 	$(call grade_make,A) place check-floorplan equiv early
+ci: grade-early
 
 else
 # ---------------------------------------------------------------------------------------------------------------
@@ -132,6 +133,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)_83mhz_revb.toml
 POWER_SOURCES := signoff/$(TOP)_83mhz_revb.power.toml
 endif
 SIGNOFF_OUT := build/signoff/83mhz_$(GRADE_REV)
+EARLY_OUT := build/signoff/early_83mhz_$(GRADE_REV)
 
 OWN_CHECKS := $(GRADE_OWN_CHECKS)
 

@@ -68,8 +68,9 @@ verify:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/verify
 
 # Constraints and taps of the placed design, in every mode and corner
+EARLY_OUT ?= build/signoff/early
 early: $(RESULTS)/8_detail_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/8_detail_place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/8_detail_place.def --out $(EARLY_OUT)
 
 # Continuous integration
 ci: model cases-check verify bench-n128 place check-floorplan check-floorplan-test equiv early
