@@ -6,9 +6,14 @@ GRADE_STAMPS := $(GRADE_BUILD)/stamps
 GRADE_SOURCE_RTL := build/eco/fifo_order/rtl
 GRADE_RTL_NAMES := $(notdir $(sort $(wildcard rtl/*.sv)))
 
-# Spare groups as in release 1.3: the same contents, the plan radius 15 um under the 250 um goal
+# Spare groups as in release 1.3: the same contents and goal. They are planned before the clock tree, which then puts
+# leaf buffers at the SRAM clock pins, and the repairs add buffers at the SRAM inputs and on long nets, anywhere on
+# the rows: planned over the logic alone, cells of the tree, of antenna repair and of timing repair ended up to 369 um
+# from a group (run f02). So the plan covers every 10 um bin on a row, not only those that hold logic, at 225 um: with
+# a bin's 10 um and the 15 um that the spare stage allows for legalization, any cell placed later lies within 250 um
+# of a group.
 GRADE_SPARE_CONTENTS := conb_1,inv_2,inv_4,buf_4,nand2_2,nor2_2,a21oi_2,o21ai_2,mux2_2,xor2_2,dfxtp_1,dfrtp_1
-GRADE_SPARE_RADIUS := 235
+GRADE_SPARE_RADIUS := 225
 GRADE_SPARE_LIMIT := 250
 
 # Own checks of a grade layout, beside the sign-off command; revision B's also compare its pins with revision A's grade
@@ -161,9 +166,9 @@ $(GRADE_FLOORPLAN_DEF):
 
 # Spare groups, planned on the detailed placement and legalized before the clock tree
 GRADE_SPARE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
-$(RESULTS)/8_spares.plan.tcl: $(RESULTS)/8_detail_place.odb scripts/spare_groups.py
+$(RESULTS)/8_spares.plan.tcl: $(RESULTS)/8_detail_place.odb scripts/spare_groups.py grade/grade.mk
 	python3 scripts/spare_groups.py plan $(RESULTS)/8_detail_place.def --lef $(GRADE_SPARE_LEFS) \
-	  --radius $(GRADE_SPARE_RADIUS) --plan $@ > $(REPORTS)/8_spares.plan.txt
+	  --radius $(GRADE_SPARE_RADIUS) --cover-rows --max-groups 140 --plan $@ > $(REPORTS)/8_spares.plan.txt
 $(STAMPS)/spares.sum: $(RESULTS)/8_spares.plan.tcl FORCE
 	$(call content_sum,$(RESULTS)/8_detail_place.odb $(RESULTS)/8_spares.plan.tcl grade/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
 $(RESULTS)/8_spares.odb: $(STAMPS)/spares.sum

@@ -115,6 +115,10 @@ foreach target $spare_targets {
 }
 close $report
 puts [format "spares: group centres at most %.1f um from their targets" $farthest]
+# The plan's radius leaves 15 um for legalization under the 250 um goal
+if {$farthest > 15.0} {
+  error [format "spares: a group landed %.1f um from its target, more than the plan allows for" $farthest]
+}
 
 report_stage_timing 8_spares
 save_stage 8_spares

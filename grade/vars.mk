@@ -8,7 +8,7 @@ RTL_FILES := $(addprefix $(GRADE_BUILD)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv
 CONSTRAINTS := constraints/$(TOP)_83mhz
 GRADE_FLOORPLAN_DEF := build/eco/spares/$(GRADE_REV)/final/$(TOP).def
 GRADE_LAYOUT_ENV = FLOW_REVISION=$(REVISION) FLOW_GRADE_SETTINGS=grade/settings.tcl FLOW_FLOORPLAN_DEF=$(GRADE_FLOORPLAN_DEF)
-GRADE_FLOW_COMMON := grade/settings.tcl $(GRADE_FLOORPLAN_DEF)
+GRADE_FLOW_COMMON := grade/settings.tcl constraints/$(TOP)_83mhz.layout.sdc $(GRADE_FLOORPLAN_DEF)
 CTS_INPUT := 8_spares
 # No flip-flop with an enable pin: its scan twin's setup at ss (about 0.95 ns) took the SRAM reads past their allowance
 grade_empty :=

@@ -123,6 +123,63 @@ def group_centre(members):
 
 # Plan
 
+def macro_pin_points(layout_path, lef_paths, names):
+    """Centres of the named pins, or with "*" of every signal pin, of every macro instance (class BLOCK) in the DEF"""
+    shapes = {}
+    blocks = {}
+    signal = {}
+    for path in lef_paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "CLASS" and macro and words[1] == "BLOCK":
+                    blocks[macro] = None
+                elif words[0] == "SIZE" and macro in blocks:
+                    blocks[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro in blocks:
+                    pin = words[1]
+                    if "*" in names:
+                        signal.setdefault(macro, []).append(pin)
+                elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND") and macro in signal:
+                    signal[macro] = [name for name in signal[macro] if name != pin]
+                elif words[0] == "RECT" and pin and (pin in names or "*" in names) and (macro, pin) not in shapes:
+                    x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                    shapes[(macro, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    points = []
+    dbu = 1000
+    with open(layout_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                dbu = int(line.split()[3])
+            match = re.match(r"\s*-\s+\S+\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+            if not match or match.group(1) not in blocks:
+                continue
+            master = match.group(1)
+            width, height = blocks[master]
+            x, y, orient = int(match.group(2)) / dbu, int(match.group(3)) / dbu, match.group(4)
+            for name in (signal.get(master, []) if "*" in names else names):
+                if (master, name) not in shapes:
+                    raise SystemExit(f"spare groups: macro {master} has no pin {name}")
+                px, py = shapes[(master, name)]
+                if orient in ("S", "FN"):
+                    px = width - px
+                if orient in ("S", "FS"):
+                    py = height - py
+                if orient not in ("N", "S", "FN", "FS"):
+                    raise SystemExit(f"spare groups: macro orientation {orient} is not handled")
+                points.append((x + px, y + py))
+    if not points:
+        raise SystemExit("spare groups: no macro pin to cover")
+    return points
+
+
 def occupancy(layout):
     """Occupied spans of every row, by row height: cells other than fill and decap, and macros"""
     spans = {}
@@ -159,9 +216,28 @@ def plan(args):
     cells = list(layout.logic_cells())
     print(f"plan: {len(cells)} logic cells in {args.layout}")
 
-    # Points to cover: 10 um bins that hold logic cells
+    # Points to cover: 10 um bins that hold logic cells, or with --cover-rows every bin whose centre lies on a row,
+    # so that cells that the clock tree and repairs add later, wherever they land, are covered too
     bin_size = 10.0
-    bins = sorted({(int(x // bin_size), int(y // bin_size)) for _, x, y in cells})
+    bins = {(int(x // bin_size), int(y // bin_size)) for _, x, y in cells}
+    if args.cover_pins:
+        # The clock tree puts a leaf buffer and its pads at each SRAM clock pin, away from the logic
+        pins = macro_pin_points(args.layout, args.lef, args.cover_pins.split(","))
+        print(f"plan: {len(pins)} macro pins to cover ({args.cover_pins})")
+        bins |= {(int(x // bin_size), int(y // bin_size)) for x, y in pins}
+    if args.cover_rows:
+        row_bins = set()
+        row_height = 2.72
+        for row_x, row_y, sites, step in layout.rows:
+            first = int(row_x // bin_size)
+            last = int((row_x + sites * step) // bin_size)
+            for j in range(int(row_y // bin_size), int((row_y + row_height) // bin_size) + 1):
+                for i in range(first, last + 1):
+                    if row_x <= (i + 0.5) * bin_size <= row_x + sites * step:
+                        row_bins.add((i, j))
+        print(f"plan: {len(bins)} bins hold logic cells, {len(row_bins)} bins lie on rows")
+        bins |= row_bins
+    bins = sorted(bins)
     points = [((i + 0.5) * bin_size, (j + 0.5) * bin_size) for i, j in bins]
 
     # Places with room for a group: logic bins on a coarser grid with enough free sites around them
@@ -361,6 +437,10 @@ def main():
     plan_parser.add_argument("--candidate-step", type=float, default=20.0)
     plan_parser.add_argument("--window", type=float, nargs=2, default=(20.0, 8.2))
     plan_parser.add_argument("--room", type=float, default=150.0)
+    plan_parser.add_argument("--cover-pins", help="comma-separated pins of every macro to cover, such as clk0,clk1, "
+                             "or * for every signal pin")
+    plan_parser.add_argument("--cover-rows", action="store_true",
+                             help="cover every 10 um bin on a row, not only the bins that hold logic cells")
     plan_parser.add_argument("--plan", required=True)
     measure_parser = commands.add_parser("measure")
     measure_parser.add_argument("layout")
