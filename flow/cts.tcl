@@ -462,15 +462,11 @@ proc driver_input {net_name} {
 }
 
 set branches {}
-# Each branch aims at its clock's target less its advance: the SRAM pins may be clocked ahead of the registers
-foreach name $cluster_nets {
-  lappend branches [list clk [driver_input $name] [tree_sinks [$block findNet $name]] 0.0]
-}
-foreach name $sram_nets {
-  lappend branches [list clk [driver_input $name] [tree_sinks [$block findNet $name]] $sram_clock_advance]
+foreach name [concat $cluster_nets $sram_nets] {
+  lappend branches [list clk [driver_input $name] [tree_sinks [$block findNet $name]]]
 }
 foreach name $ring_nets {
-  lappend branches [list ring_clk [driver_input $name] [tree_sinks [$block findNet $name]] 0.0]
+  lappend branches [list ring_clk [driver_input $name] [tree_sinks [$block findNet $name]]]
 }
 
 # Pad buffers of a branch stand in a row from its clock input towards its sinks
@@ -495,15 +491,14 @@ proc pad_branch {root sinks cell} {
     -buffer_name clk_pad_$::pad_count -net_name clk_pad_out_$::pad_count
 }
 
-# The target of each clock is its latest branch, with its advance added
+# The target of each clock is its latest branch
 set arrivals [lmap branch $branches { mean_arrival [lindex $branch 2] }]
 set target [dict create]
 foreach branch $branches arrival $arrivals {
   set clock [lindex $branch 0]
-  set aim [expr {$arrival + [lindex $branch 3]}]
   puts [format "cts: branch %-48s before balancing %.3f ns" [lindex $branch 1] $arrival]
-  if {![dict exists $target $clock] || $aim > [dict get $target $clock]} {
-    dict set target $clock $aim
+  if {![dict exists $target $clock] || $arrival > [dict get $target $clock]} {
+    dict set target $clock $arrival
   }
 }
 dict for {clock time} $target {
@@ -513,11 +508,11 @@ dict for {clock time} $target {
 # Delay of each pad cell where it stands, measured on the branches that lag most, each of which needs more than
 # any one pad
 set lagging [lsort -real -decreasing -index 0 [lmap branch $branches arrival $arrivals {
-  list [expr {[dict get $target [lindex $branch 0]] - [lindex $branch 3] - $arrival}] $branch
+  list [expr {[dict get $target [lindex $branch 0]] - $arrival}] $branch
 }]]
 set pad_delay [dict create]
 foreach cell $pad_cells probe [lrange $lagging 0 [expr {[llength $pad_cells] - 1}]] {
-  lassign [lindex $probe 1] clock root sinks advance
+  lassign [lindex $probe 1] clock root sinks
   set before [mean_arrival $sinks]
   pad_branch $root $sinks $cell
   estimate_parasitics -placement
@@ -529,8 +524,8 @@ foreach cell $pad_cells probe [lrange $lagging 0 [expr {[llength $pad_cells] - 1
 for {set round 0} {$round < $pad_rounds} {incr round} {
   set added 0
   foreach branch $branches {
-    lassign $branch clock root sinks advance
-    set lag [expr {[dict get $target $clock] - $advance - [mean_arrival $sinks]}]
+    lassign $branch clock root sinks
+    set lag [expr {[dict get $target $clock] - [mean_arrival $sinks]}]
     set best ""
     set best_error [expr {abs($lag)}]
     dict for {cell delay} $pad_delay {
@@ -549,7 +544,7 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
   estimate_parasitics -placement
 }
 foreach branch $branches {
-  lassign $branch clock root sinks advance
+  lassign $branch clock root sinks
   puts [format "cts: branch %-48s %-8s %5d sinks, mean arrival %.3f ns" $root $clock [llength $sinks] [mean_arrival $sinks]]
 }
 

@@ -139,8 +139,6 @@ set pad_spacing 15.0
 set clock_max_skew 0.15
 set skew_target 0.25
 set insertion_target 2.5
-# How much earlier than the registers the SRAM clock pins are clocked, in ns at ss
-set sram_clock_advance 0.0
 # Spare flops, kept only once the tree is built (none in the releases, whose spares came by ECO)
 set spare_flop_pattern ""
 
