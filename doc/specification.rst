@@ -1164,8 +1164,14 @@ What changes
        routing by 58 in revision B
    * - Spare groups
      - added by ECO (release 1.3)
-     - placed after detailed placement, before the clock tree
-     - the same contents and rule as release 1.3
+     - planned on the detailed placement to cover every 10 um of the
+       rows, not only the logic placed so far, at 225 um, and placed before
+       the clock tree; their flops are kept only after the tree and its
+       repair
+     - the same contents and 250 um goal as release 1.3; the tree and the
+       repairs add cells after the groups are placed, anywhere on the
+       rows, and planned over the logic alone some ended up to 369 um from
+       a group
    * - RTL
      - release 1.2's
      - release 1.2's, unchanged
@@ -1229,8 +1235,7 @@ follows (runs f01 and f02):
   latest. The SRAM clock pins stay balanced with the registers: clocking
   them earlier would give the reads time, but a macro's read data stay
   valid only until just after its next rising edge, so a register clocked
-  after the macro could take the next word; the setting
-  (``sram_clock_advance``) stays 0. The plan's 2.5 ns and 250 ps are
+  after the macro could take the next word. The plan's 2.5 ns and 250 ps are
   missed as in the releases (3.87 ns and 272 ps in A at ss), for the same
   reasons; budgets count from the mean arrival at the registers.
 - RTL. Not changed: after the changes above every class closed with the

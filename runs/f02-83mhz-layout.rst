@@ -47,8 +47,8 @@ now took 0.20 ns instead of 0.82 ns. What remained was the bank
 multiplexer (``a22o_1`` and ``a221o_1``, 1.0 ns) and the setup time of the
 capturing ``sedfxtp_1``, 0.92 ns at ss.
 
-Clocking the SRAMs earlier (``sram_clock_advance``) would have given the
-reads that time, and the write paths into the macros had 3.45 ns to give.
+Clocking the SRAMs earlier than the registers would have given the reads
+that time, and the write paths into the macros had 3.45 ns to give.
 It was not used: a macro's read data stay valid only until just after its
 next rising edge, so a register clocked later than the macro could take
 the next word, and the timing model has no arc that would show it.
@@ -79,6 +79,51 @@ packed the accumulator's adder and bank multiplexer. With
 1, and setup stood at +0.465 ns after global routing. Revision B to GDS:
 the flow's final +0.364 ns; with the sign-off constraints the read check
 +0.086 ns (``u_trace1`` into ``u_accum.bank_data``).
+
+Spare groups and the read guard band
+====================================
+
+The own checks of attempt 3's layouts (run s12) found the spare distance
+check failing: the groups were planned on the detailed placement at
+release 1.3's 235 um, over the bins that hold logic cells, and the clock
+tree then put a leaf buffer and its pads at each SRAM clock pin, away from
+any logic. In A, 4 cells ended more than 250 um from a group (the leaf of
+``u_trace1``'s ``clk1`` at 267.0 um, two of its pads, and a repair buffer
+at 250.7 um); in B, 9 (up to 369 um, at ``u_trace3``'s and ``u_trace1``'s
+``clk1`` on the east edge).
+
+Two changes were tried:
+
+- Groups planned on the layout with its clock tree and placed before
+  global routing. The distance would have held, but the routed-layout
+  repair of that layout left an SRAM address pin over the slew limit and
+  the mapper's FMA at +0.159 ns with the allowance, so the flow stopped in
+  the last ECO stage. It was dropped.
+- Groups planned on the detailed placement as before, over the logic and
+  over the 16 SRAM clock pins (``--cover-pins clk0,clk1``), at 215 um: 70
+  groups in A. The distance check passed (217.5 um at most), and every
+  logic class kept more than +0.98 ns; but one read, ``u_trace2`` into
+  ``u_accum.bank_data[29]``, missed the read check by 0.078 ns. The
+  routed-layout repair had put three ``buf_1`` load buffers on it after
+  its setup repair, and judged their wires by estimate: the flow saw the
+  read at +0.428 ns before the repair and +0.221 ns after it, once
+  extracted. A setup repair after the second slew repair found no path
+  under its margin, again by estimate, and was dropped.
+
+So the layout constraints now assign each read arc 3.2 ns, a guard band of
+0.2 ns on the allowance, and list the layout constraints among the inputs
+whose content reruns a stage. With the guard band, revision A's read
+check passed (+0.206 ns) and the logic kept +0.740 ns, but an antenna
+load buffer that global routing's repair put at ``u_coeff``'s address pins
+ended 299.4 um from a group. Covering every SRAM signal pin as well
+(``--cover-pins '*'``, 978 pins, 73 groups), an inverter that timing
+repair put on a long net at (219, 718) um ended 260.1 um from a group.
+
+Cells that the tree and the repairs add can land anywhere on the rows. The
+plan now covers every 10 um bin on a row (``--cover-rows``) at 225 um: a
+cell anywhere in a bin lies within 10 um of its centre, and the spare
+stage now fails if legalization moves a group more than 15 um, so every
+cell placed later is within 250 um of a group by construction.
 
 What was not changed
 ====================
