@@ -177,7 +177,7 @@ $(RESULTS)/8_spares.odb: $(STAMPS)/spares.sum
 # Every logic cell of the final layout within 250 um of a spare group, each group whole and tied
 spare-distance: $(FINAL)/$(TOP).def
 	@mkdir -p $(REPORTS)
-	python3 scripts/spare_groups.py measure $< --lef $(GRADE_SPARE_LEFS) --limit $(GRADE_SPARE_LIMIT) \
+	set -o pipefail; python3 scripts/spare_groups.py measure $< --lef $(GRADE_SPARE_LEFS) --limit $(GRADE_SPARE_LIMIT) \
 	  --contents $(GRADE_SPARE_CONTENTS) | tee $(REPORTS)/spare_distance.txt
 
 # Every signal pin as in release 1.3's layout of the same revision, and the check's own test

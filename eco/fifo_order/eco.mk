@@ -175,10 +175,10 @@ eco-order-test: $(ECO_RTL_FILES) $(ORDER_RTL_FILES)
 	fi
 	@tail -1 $(ORDER_BUILD)/test_release.log
 	@echo "eco-order-test: fails on release 1.1, as it must"
-	bash $(ORDER_DIR)/tests/run.sh $(ORDER_RTL) $(ORDER_BUILD)/test_patch | tee $(ORDER_BUILD)/test_patch.log | tail -3
-	bash $(ORDER_DIR)/tests/mutants.sh $(ORDER_RTL) $(ORDER_BUILD)/test_mutants | tee $(ORDER_BUILD)/test_mutants.log | tail -3
-	bash $(ECO_DIR)/tests/run.sh $(ORDER_RTL) $(ORDER_BUILD)/test_ring_reset | tee $(ORDER_BUILD)/test_ring_reset.log | tail -2
-	bash $(ECO_DIR)/tests/mutant_proof.sh $(ORDER_RTL) $(ORDER_BUILD)/mutant_proof | tail -1
+	set -o pipefail; bash $(ORDER_DIR)/tests/run.sh $(ORDER_RTL) $(ORDER_BUILD)/test_patch | tee $(ORDER_BUILD)/test_patch.log | tail -3
+	set -o pipefail; bash $(ORDER_DIR)/tests/mutants.sh $(ORDER_RTL) $(ORDER_BUILD)/test_mutants | tee $(ORDER_BUILD)/test_mutants.log | tail -3
+	set -o pipefail; bash $(ECO_DIR)/tests/run.sh $(ORDER_RTL) $(ORDER_BUILD)/test_ring_reset | tee $(ORDER_BUILD)/test_ring_reset.log | tail -2
+	set -o pipefail; bash $(ECO_DIR)/tests/mutant_proof.sh $(ORDER_RTL) $(ORDER_BUILD)/mutant_proof | tail -1
 	@echo "eco-order-test: passes on release 1.2"
 
 # The gate-level tests with routed delays: the late-reset sweeps must fail on release 1.1 and pass on 1.2, which

@@ -124,7 +124,7 @@ eco-ring-test: $(ECO_RTL_FILES)
 	fi
 	@tail -3 $(ECO_BUILD)/test_release.log
 	@echo "eco-ring-test: fails on release 1.0, as it must"
-	bash $(ECO_DIR)/tests/run.sh $(ECO_RTL) $(ECO_BUILD)/test_patch | tee $(ECO_BUILD)/test_patch.log | tail -5
+	set -o pipefail; bash $(ECO_DIR)/tests/run.sh $(ECO_RTL) $(ECO_BUILD)/test_patch | tee $(ECO_BUILD)/test_patch.log | tail -5
 	@echo "eco-ring-test: passes on the patched sources"
 
 # Proof that mutant 96 of the patched sources, which the mutation check leaves alive, is equivalent to them;

@@ -22,7 +22,7 @@ define spare_layout
 # Group targets, from the logic of the revision's release 1.2 layout
 $(SPARE_BUILD)/$(1)/plan.tcl: $(2)/final/$(TOP).def scripts/spare_groups.py $(SPARE_DIR)/eco.mk
 	@mkdir -p $(SPARE_BUILD)/$(1)
-	python3 scripts/spare_groups.py plan $(2)/final/$(TOP).def --lef $(SPARE_LEFS) --radius $(SPARE_RADIUS) \
+	set -o pipefail; python3 scripts/spare_groups.py plan $(2)/final/$(TOP).def --lef $(SPARE_LEFS) --radius $(SPARE_RADIUS) \
 	  --plan $$@ | tee $(SPARE_BUILD)/$(1)/plan.log
 
 SPARE_$(3)_ENV = FLOW_RESULTS=$(SPARE_BUILD)/$(1)/results FLOW_REPORTS=$(SPARE_BUILD)/$(1)/reports \
@@ -64,9 +64,9 @@ endif
 
 # Distance of every logic cell to the nearest group, and the contents and ties of every group, on both layouts
 eco-spare-distance: eco-spare
-	python3 scripts/spare_groups.py measure $(SPARE_BUILD)/a/final/$(TOP).def --lef $(SPARE_LEFS) \
+	set -o pipefail; python3 scripts/spare_groups.py measure $(SPARE_BUILD)/a/final/$(TOP).def --lef $(SPARE_LEFS) \
 	  --limit $(SPARE_LIMIT) --contents $(SPARE_CONTENTS) | tee $(SPARE_BUILD)/a/reports/spare_distance.txt
-	python3 scripts/spare_groups.py measure $(SPARE_BUILD)/b/final/$(TOP).def --lef $(SPARE_LEFS) \
+	set -o pipefail; python3 scripts/spare_groups.py measure $(SPARE_BUILD)/b/final/$(TOP).def --lef $(SPARE_LEFS) \
 	  --limit $(SPARE_LIMIT) --contents $(SPARE_CONTENTS) | tee $(SPARE_BUILD)/b/reports/spare_distance.txt
 
 # The distance check must fail on release 1.2's layout, which has no spares, and on a copy of revision A's 1.3
