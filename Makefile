@@ -172,11 +172,12 @@ $(RESULTS)/1_synth.synchronizers.txt: $(RESULTS)/1_synth.v
 # Checks of the placed design against the floorplan and scan targets
 check-floorplan: $(RESULTS)/8_detail_place.odb
 	CHECK_DEF=$(RESULTS)/8_detail_place.def CHECK_SYNCHRONIZERS=$(RESULTS)/1_synth.synchronizers.txt FLOW_VIEWS=$(VIEWS) \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.txt 2>&1 || { grep "^FAIL" $(REPORTS)/check_floorplan.txt; exit 1; }
+	  $(GRADE_LAYOUT_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.txt 2>&1 || { grep "^FAIL" $(REPORTS)/check_floorplan.txt; exit 1; }
 	@grep "^check_floorplan:" $(REPORTS)/check_floorplan.txt
 
 check-floorplan-test: $(RESULTS)/8_detail_place.odb
-	BUILD=$(BUILD) FLOW_VIEWS=$(VIEWS) OPENROAD=$(OPENROAD) bash scripts/check_floorplan_test.sh $(RESULTS)/8_detail_place.def
+	BUILD=$(BUILD) FLOW_VIEWS=$(VIEWS) OPENROAD=$(OPENROAD) $(GRADE_LAYOUT_ENV) bash scripts/check_floorplan_test.sh \
+	  $(RESULTS)/8_detail_place.def
 
 # Picture of the placed layout
 $(IMAGE): $(RESULTS)/8_detail_place.odb flow/image.tcl
