@@ -18,35 +18,35 @@ aclr_sem,wire_length_um,2.71417e+06
 aclr_sem_83mhz,bench_bin_to_write_cycles,8
 aclr_sem_83mhz,bench_cycles_per_bin,1
 aclr_sem_83mhz,bench_mapper_cycles_per_point,3
-aclr_sem_83mhz,cell_area_um2,619255
+aclr_sem_83mhz,cell_area_um2,629364
 aclr_sem_83mhz,core_area_um2,8.22726e+06
 aclr_sem_83mhz,die_area_um2,8.3496e+06
-aclr_sem_83mhz,excepted_endpoints,6170
+aclr_sem_83mhz,excepted_endpoints,6174
 aclr_sem_83mhz,exceptions,14
-aclr_sem_83mhz,hold_slack_ns,0.068336
+aclr_sem_83mhz,hold_slack_ns,0.092898
 aclr_sem_83mhz,max_delays_ns,61.2
 aclr_sem_83mhz,period_ns,12
-aclr_sem_83mhz,power_mw,103.145
-aclr_sem_83mhz,setup_slack_ns,0.981791
+aclr_sem_83mhz,power_mw,103.14
+aclr_sem_83mhz,setup_slack_ns,1.28864
 aclr_sem_83mhz,synth_cells,45349
-aclr_sem_83mhz,timed_endpoints,45918
-aclr_sem_83mhz,wire_length_um,2.8165e+06
+aclr_sem_83mhz,timed_endpoints,45920
+aclr_sem_83mhz,wire_length_um,2.79572e+06
 aclr_sem_83mhz_revb,bench_bin_to_write_cycles,8
 aclr_sem_83mhz_revb,bench_cycles_per_bin,1
 aclr_sem_83mhz_revb,bench_mapper_cycles_per_point,3
-aclr_sem_83mhz_revb,cell_area_um2,618710
+aclr_sem_83mhz_revb,cell_area_um2,623145
 aclr_sem_83mhz_revb,core_area_um2,7.56018e+06
 aclr_sem_83mhz_revb,die_area_um2,7.67634e+06
 aclr_sem_83mhz_revb,excepted_endpoints,6170
 aclr_sem_83mhz_revb,exceptions,14
-aclr_sem_83mhz_revb,hold_slack_ns,0.098474
+aclr_sem_83mhz_revb,hold_slack_ns,0.095777
 aclr_sem_83mhz_revb,max_delays_ns,61.2
 aclr_sem_83mhz_revb,period_ns,12
-aclr_sem_83mhz_revb,power_mw,103.019
-aclr_sem_83mhz_revb,setup_slack_ns,0.414391
+aclr_sem_83mhz_revb,power_mw,102.984
+aclr_sem_83mhz_revb,setup_slack_ns,0.698868
 aclr_sem_83mhz_revb,synth_cells,45349
 aclr_sem_83mhz_revb,timed_endpoints,45918
-aclr_sem_83mhz_revb,wire_length_um,2.75667e+06
+aclr_sem_83mhz_revb,wire_length_um,2.71672e+06
 aclr_sem_eco,bench_bin_to_write_cycles,8
 aclr_sem_eco,bench_cycles_per_bin,1
 aclr_sem_eco,bench_mapper_cycles_per_point,3
