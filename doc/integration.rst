@@ -4,8 +4,10 @@ aclr_sem integration
 
 aclr_sem is a hard block with an L-shaped outline. The trigger and
 timestamp block sits in its north-east notch. The block is delivered in
-two revisions that share one netlist. Its function, ports and registers
-are given in *aclr_sem specification* and *aclr_sem interface*.
+two revisions built from one synthesized netlist, at 75 MHz (releases 1.0
+to 1.3) and at 83.3 MHz (release 2.0, section Release 2.0). Its function,
+ports and registers are given in *aclr_sem specification* and *aclr_sem
+interface*.
 
 
 Revisions
@@ -129,6 +131,103 @@ your chip:
 - When you read the hand-off SDC on the netlist, OpenSTA reports the
   spare flops' clock pins as unclocked (124 in revision A, 128 in B).
   They are tied low by design.
+
+
+Release 2.0: the 83.3 MHz grade
+===============================
+
+Release 2.0 is a new layout of both revisions with ``clk`` at 83.3 MHz
+(12.0 ns), for the chip's faster product. It is laid out anew from the
+grade's synthesis of release 1.2's RTL, so the function is release 1.3's;
+*aclr_sem specification*, section The 83.3 MHz grade, gives the plan. The
+figures below are from the sign-off runs s13 and the release run r06.
+
+What stays, so that the grade drops in where release 1.3 sits:
+
+- The outline (die and core), the notch, every signal pin (name, layer and
+  rectangle) and the pin order of the same revision's release 1.3 layout.
+  The sign-off's frozen check compares them with that layout, and the own
+  pin comparison (``compare-pins-release``) finds every pin equal.
+- The met5 straps, the two that the SRAM grid adds included: the frozen
+  check holds met5 (``layers``), and every SRAM sits where release 1.3
+  has it. The feed points of the IR analysis are release 1.3's.
+- ``ring_clk`` at 25 MHz, scan shift at 25 MHz, the port budgets in ns
+  (Timing), the reset and ring behaviour.
+
+What differs for your chip:
+
+- ``clk`` runs at 12.0 ns. The block takes one complex sample every two
+  cycles, 41.7 MS/s. Latencies in cycles are those of the releases: the
+  last FFT bin reaches its last trace write in 8 cycles (96 ns), and the
+  mapper takes 3 cycles a point.
+- The timing models, SDCs, netlist, SPEF, GDS and LEF are the grade's
+  (``make grade-views`` writes them to build/grade/a/handoff and
+  b/handoff). The SDCs carry ``clk`` at 12.0 ns and the reset bound of
+  11.6 ns; everything else in them is as in the releases.
+- The netlist is new: 45,349 cells from synthesis (41,334 in release 1.2),
+  56,207 placed in revision A and 56,090 in B, and new scan chains on the
+  same 16 ports (616 or 617 flops on ``clk``, 430 on ``ring_clk``), in
+  another order. Test patterns made for release 1.3 do not fit it.
+- Spare groups: 110 in revision A and 102 in B (1,320 and 1,224 cells),
+  of the same contents and ties as release 1.3's, planned over the whole
+  rows so that every cell lies within 250 um of one (225.9 um at most in
+  A, 227.6 um in B).
+- Clock latency of the timing models at zero input slew (rising edge,
+  ``max_clock_tree_path``, the earliest register in brackets):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock, corner
+       - Revision A
+       - Revision B
+     * - ``clk`` at ss_100C_1v60
+       - 3.447 ns (3.223)
+       - 3.587 ns (3.332)
+     * - ``clk`` at ff_n40C_1v95
+       - 1.289 ns (1.193)
+       - 1.343 ns (1.230)
+     * - ``ring_clk`` at ss_100C_1v60
+       - 2.100 ns (2.030)
+       - 2.053 ns (1.992)
+     * - ``ring_clk`` at ff_n40C_1v95
+       - 0.785 ns (0.738)
+       - 0.773 ns (0.725)
+
+- Power at 83.3 MHz, taken as for release 1.3 (tt_025C_1v80, the
+  testbench's sustained workload, now 279.0 us at 12.0 ns, activity from
+  a simulation of the routed netlist without cell delays):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Share (mW)
+       - Revision A
+       - Revision B
+     * - Logic: clock network, registers, other gates
+       - 30.37: 12.28, 10.64, 7.45
+       - 30.22: 12.19, 10.61, 7.41
+     * - SRAMs by their Liberty models
+       - 32.77
+       - 32.77
+     * - SRAMs by the assumption of 5 mW each
+       - 40.00
+       - 40.00
+     * - Total (run s13)
+       - 103.14
+       - 102.98
+
+  As for release 1.3, the total is an estimate: the SRAMs' share rests on
+  their typical Liberty models and the assumed 5 mW each, which sign-off
+  adds. The logic's share is 9.6% above release 1.3's in revision A
+  (27.70 mW), near the ratio of the clocks (11%), and 2.4% above it in B
+  (29.51 mW), whose release 1.3 clock network took 1.8 mW more than A's.
+- Static IR drop at that power: 0.55% in revision A (9.8 mV) and 0.57% in
+  B (10.3 mV), against the 3% of the specification; your grid may use up
+  to 2.45% and 2.43% from the pads to the strap ends.
+- Hold at the fast corner: +0.093 ns in revision A and +0.096 ns in B
+  inside the block; the models' earliest ``clk`` register is the bound for
+  your side, as in Clocks and resets.
 
 
 Spare groups and metal-only changes
@@ -291,7 +390,8 @@ rectangle of each pin of each revision.
 Clocks and resets
 =================
 
-You supply two clocks. ``clk`` runs at 75 MHz and enters on the west edge
+You supply two clocks. ``clk`` runs at 75 MHz (83.3 MHz in release 2.0)
+and enters on the west edge
 near y = 1,400 um. ``ring_clk`` runs at 25 MHz, asynchronous to ``clk``,
 and enters on the north edge. In scan shift both run at 25 MHz.
 

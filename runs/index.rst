@@ -5,8 +5,9 @@ Runs
 runs/signoff.csv holds the main figures of runs s06 (``aclr_sem``), s07
 (``aclr_sem_revb``), s08 (``aclr_sem_eco`` and ``aclr_sem_revb_eco``,
 release 1.1), s10 (``aclr_sem_eco2`` and ``aclr_sem_revb_eco2``,
-release 1.2) and s11 (``aclr_sem_eco3`` and ``aclr_sem_revb_eco3``,
-release 1.3), written by the sign-off command's --record; the record check
+release 1.2), s11 (``aclr_sem_eco3`` and ``aclr_sem_revb_eco3``,
+release 1.3) and s13 (``aclr_sem_83mhz`` and ``aclr_sem_83mhz_revb``,
+release 2.0), written by the sign-off command's --record; the record check
 compares later runs with it.
 
 Each row is one run of the flow or of the sign-off checks that decided
@@ -363,3 +364,43 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 613,664 (A), 618,023 (B)
      - `r05 <r05-release-1.3.rst>`_
+   * - f01
+     - b9f817b
+     - the grade's gap: release 1.3's layouts at 12.0 ns
+     - -0.423 (A), -0.778 (B) func
+     - -10.0 (A), -90.3 (B)
+     - not timed
+     -
+     -
+     - 613,664 (A), 618,023 (B)
+     - `f01 <f01-83mhz-gap.rst>`_
+   * - f02
+     - 430ace9 to 07bc717
+     - the grade's layouts of both revisions, by attempt
+     - +1.084 (A), +0.522 (B), own timing of the last layouts
+     - 0
+     - +0.102 (A), +0.101 (B) (ff), the flow's
+     - 2 (A), 0 (B)
+     - 0
+     - 629,364 (A), 623,145 (B), last
+     - `f02 <f02-83mhz-layout.rst>`_
+   * - s12
+     - f68fd38
+     - first sign-off of the grade, both revisions; not released
+     - +0.982 (A), +0.414 (B) func
+     - 0
+     - +0.068 (A), +0.098 (B) (ff)
+     -
+     - 0
+     - 619,255 (A), 618,710 (B)
+     - `s12 <s12-signoff-83mhz.rst>`_
+   * - s13
+     - 07bc717
+     - sign-off of the grade, both revisions
+     - +1.289 (A), +0.699 (B) func
+     - 0
+     - +0.093 (A), +0.096 (B) (ff)
+     -
+     - 0
+     - 629,364 (A), 623,145 (B)
+     - `s13 <s13-signoff-83mhz.rst>`_
