@@ -31,11 +31,14 @@ ifeq ($(GRADE),)
 .PHONY: grade grade-a grade-b grade-rtl grade-bench grade-gap grade-sram-read-1.3 grade-views grade-checks-a grade-checks-b \
   grade-signoff grade-early
 
-# Both revisions' layouts to GDS, each after the release 1.3 layout of its revision
+# Both revisions' layouts to GDS, each after the release 1.3 layout of its revision, and the picture of revision A's
+# routed grade layout for the documents, drawn by the flow's picture rule
+GRADE_IMAGE := doc/images/$(TOP)_83mhz.png
 grade: grade-a grade-b
 grade-a:
 	$(MAKE) eco-spare-a
 	$(call grade_make,A) final
+	cp $(GRADE_BUILD)/a/images/$(TOP).png $(GRADE_IMAGE)
 grade-b:
 	$(MAKE) eco-spare-b
 	$(call grade_make,B) final

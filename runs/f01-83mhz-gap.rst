@@ -90,9 +90,10 @@ scripts/sram_read_timing.tcl.
   ``u_mapper.weight``, ``u_trace3`` into ``u_accum.bank_data``), and 7 in
   B by up to 0.996 ns (``u_coeff`` port 0 into ``u_regs.reply_data``).
   Sign-off passes these paths, since it times the typical model; the
-  check shows that releases 1.0 to 1.3 do not keep the specification's
-  read allowance with margin on these paths. This is listed as open in
-  the README and the release notes; the releases stay as they are.
+  check shows that release 1.3's layouts do not keep the specification's
+  read allowance with margin on these paths (the earlier releases'
+  layouts were not checked). This is listed as open in the README and the
+  release notes; the releases stay as they are.
 
 The worst read path of A at 12.0 ns: the read delay 0.456 ns, two
 inverters that the router's repair put on the long wire from the macro's
