@@ -4,14 +4,178 @@ aclr_sem release notes
 
 ``aclr_sem`` is built in two revisions from one netlist. Revision A has the
 full L-shaped outline, and revision B has its south edge moved north by
-229 um. Release 1.0 is the first layout of both revisions, and every later
-release is an ECO on the routed layouts of the release before it. Each
+229 um. Release 1.0 is the first layout of both revisions, and releases
+1.1 to 1.3 are ECOs on the routed layouts of the release before them.
+Release 2.0 is the 83.3 MHz grade: a new layout of both revisions in
+release 1.3's outlines and pins. Each
 release is tagged, and each revision of it is signed off by a release run
 of the sign-off command from a clean checkout with the locked limits beside
 it. A revision is signed off when its release run ends ``SIGNOFF PASS``.
 
 Every figure below names the run that gave it. The records of the runs are
 listed in *Runs*.
+
+Release 2.0
+===========
+
+Release 2.0 is the 83.3 MHz grade of both revisions. Its design files are
+those of commit d005e04, on which the release run r06 ran. Later commits
+change documents, run records and the make rule that copies the grade's
+picture into doc/images.
+
+Changes
+-------
+
+``clk`` runs at 12.0 ns (83.3 MHz) instead of 13.333 ns; everything else
+that the specification sets stays, and so does the function of release
+1.3. Each revision is laid out anew from the grade's synthesis of release
+1.2's RTL (no RTL change) in the die, core, notch, signal pins, pin order,
+SRAM places and met5 straps of its release 1.3 layout; the floorplan,
+power grid and pin stages fail on any difference. The grade has its own
+constraints (constraints/aclr_sem_83mhz.*), design description, settings,
+make rules and bench command (grade/), so releases 1.0 to 1.3 still build
+byte for byte. *aclr_sem specification*, section The 83.3 MHz grade, gives
+the plan, and *aclr_sem integration*, section Release 2.0, what changes
+for the chip.
+
+Run f01 timed release 1.3's layouts at 12.0 ns: A missed by 0.42 ns and B
+by 0.78 ns in the arithmetic units, and the SRAM reads, which the timer
+passed, missed the specification's 3 ns read allowance on 111 and 137 of
+304 paths. The grade closes both (runs f02 and s13) with:
+
+- synthesis at 12.0 ns without flip-flops with an enable pin, whose scan
+  twin sets up in about 0.95 ns at ss against 0.43 ns;
+- layout constraints that give every SRAM read arc its 3 ns allowance and
+  a 0.2 ns guard band, with setup repaired to +0.3 ns;
+- placement for routing as well as timing in revision B;
+- spare groups of release 1.3's contents planned over the whole rows, 110
+  in revision A and 102 in B, before the clock tree.
+
+A new own check, ``make sram-read-check`` (scripts/sram_read_check.py),
+holds every path from an SRAM's read data to the allowance with 0.3 ns of
+margin. It passes on both grade layouts and fails on release 1.3's
+layouts at their own 75 MHz (run f01), which stay as released. ``make
+grade-bench`` runs the top-level testbench on the grade's RTL at 12.0 ns.
+A review of the grade's plan found five points, G1 to G5, each fixed
+(*aclr_sem design review*, section Review of the 83.3 MHz grade's plan).
+
+.. image:: images/aclr_sem_83mhz.png
+   :width: 400
+   :alt: Routed layout of the 83.3 MHz grade, revision A
+
+The picture shows revision A's grade after routing (run s13).
+
+Release run
+-----------
+
+Release run r06 started from a clean checkout of commit d005e04, with the
+locked limits beside it and an environment of ``HOME``, ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` only. It ran::
+
+   make grade-signoff THREADS=8 GRADE_SIGNOFF_ARGS=--release
+
+The run was under way when this page was written; its verdict lines and
+the rest of its results go here once it has ended. A first run of the same
+command on the same commit, on an earlier machine, ended with::
+
+   SIGNOFF PASS aclr_sem_83mhz: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS aclr_sem_83mhz_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+and rebuilt the final DEFs of releases 1.0 to 1.3 byte for byte as runs
+r01 to r05 had, and the grade's as run s13. That machine was replaced
+before the rest of its log (the own checks and the bench) was read, so
+that run is not counted as the release run.
+
+Targets
+-------
+
+The figures are those of run s13 unless the table names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Revision A
+     - Revision B
+   * - Setup at ss_100C_1v60, func and shift
+     - 83.3 MHz (12.0 ns), 0.4 ns uncertainty, 5% OCV; shift 25 MHz;
+       the releases' goal +0.3 ns in func
+     - +1.289 ns, +6.350 ns
+     - +0.699 ns, +7.043 ns
+   * - Hold at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - 0.05 ns uncertainty; the releases' goal +0.05 ns at ff
+     - +0.416, +0.202, +0.093 ns
+     - +0.385, +0.183, +0.096 ns
+   * - SRAM reads against the 3 ns allowance plus 0.3 ns
+     - own check
+     - 304 paths, the least 0.281 ns beyond
+     - 304 paths, the least 0.234 ns beyond
+   * - Slew, load, fanout
+     - Liberty and 1 ns (SDC)
+     - pass
+     - pass
+   * - Clock-pin slew at tt
+     - at most 150 ps; the releases' goal 142.5 ps
+     - 137.6 ps
+     - 139.3 ps
+   * - Clock ``clk`` at ss: insertion, skew
+     - 2.5 ns, 250 ps (the plan's targets)
+     - 3.764 ns, 246 ps by the clock report; insertion missed
+     - 4.019 ns, 358 ps by the clock report; missed
+   * - Port budgets (iq 5.3, lo 6.7, rd 6.0, flags 5.3, ring 18 ns)
+     - from the mean clock arrival
+     - met; port skew 0.153 ns
+     - met; port skew 0.088 ns
+   * - Frozen against release 1.3: ports, pins, pin order, outline, met5
+     - unchanged
+     - pass
+     - pass
+   * - Spare groups: distance of the farthest logic cell to a group's
+       centre (Manhattan)
+     - about 250 um
+     - 225.9 um, 110 groups
+     - 227.6 um, 102 groups
+   * - Cells
+     - about 40,000 (80,000 ceiling)
+     - 45,349 after synthesis, 56,207 placed
+     - the same synthesis; 56,090 placed
+   * - Power at tt_025C_1v80 on the workload at 12.0 ns (estimate)
+     - none; 5 mW assumed for each SRAM
+     - 103.14 mW, of it 72.77 mW SRAMs (40 mW assumed) and 30.37 mW
+       logic
+     - 102.98 mW, of it 72.77 mW SRAMs (40 mW assumed) and 30.22 mW
+       logic
+   * - Static IR drop
+     - 3% per rail
+     - 0.55% (9.8 mV)
+     - 0.57% (10.3 mV)
+   * - DRC, LVS, antennas
+     - clean
+     - clean (DRC 3 of 3, LVS 11 of 11)
+     - clean (DRC 3 of 3, LVS 11 of 11)
+   * - Equivalence with the grade's synthesis; with the RTL
+     - proved
+     - pass; 660 of 29,578 compare points by 20,000 random cycles, not
+       proved
+     - pass; 663 of 29,578 by random cycles, not proved
+   * - Bench at 12.0 ns, lines and branches covered, mutants caught
+     - every run passes; 90%, 90%; 85% and 70%
+     - 16 of 16; 99.8%, 98.9%; 90% and 90% of control mutants
+     - the same sources
+
+Open points
+-----------
+
+Release 2.0 keeps the open points of release 1.3 that concern the logic
+and the tests. The clock tree misses the plan's insertion delay in both
+revisions and its skew in revision B (358 ps, the accumulator's, the
+FFT's and the power unit's registers coming last). Revision B's setup
+margin (+0.699 ns) is about half of A's. The gate-level reset test was not
+run on the grade's layouts. Release 1.3's layouts miss the SRAM read
+allowance check, as run f01 found; the earlier releases' layouts were not
+checked.
+
 
 Release 1.3
 ===========
