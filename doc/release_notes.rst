@@ -74,22 +74,27 @@ locked limits beside it and an environment of ``HOME``, ``PATH``,
 
    make grade-signoff THREADS=8 GRADE_SIGNOFF_ARGS=--release
 
-The run was under way when this page was written; its verdict lines and
-the rest of its results go here once it has ended. A first run of the same
-command on the same commit, on an earlier machine, ended with::
+It rebuilt releases 1.0 to 1.3 and the grade from scratch, their final
+DEFs byte-identical to those of runs r01 to r05 and s13, and ended::
 
    SIGNOFF PASS aclr_sem_83mhz: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS aclr_sem_83mhz_revb: 31 passed; not applicable: rebuilt, levels, faults
 
-and rebuilt the final DEFs of releases 1.0 to 1.3 byte for byte as runs
-r01 to r05 had, and the grade's as run s13. That machine was replaced
-before the rest of its log (the own checks and the bench) was read, so
-that run is not counted as the release run.
+The record and lock checks passed. The grade's bench at 12.0 ns passed 12
+of 12 runs, and every own check of both layouts passed but the clock
+report (``clk`` at ss 3.764 ns and 246 ps in A, 4.019 ns and 358 ps in B,
+against the plan's 2.5 ns and 250 ps), so the target ended ``failed:
+checks-a checks-b`` after 162 minutes. Continuous integration passed on
+a clean checkout of commit 00b590c with an empty ``HOME``, in 33 minutes
+at eight threads while the release run's sign-off runs shared the 15
+cores (the 20 minutes that CI must stay within are judged on a run alone);
+run r06's record has the rest.
 
 Targets
 -------
 
-The figures are those of run s13 unless the table names another run.
+The figures are those of run s13, which the release run r06 read again
+from the same layouts, unless the table names another run.
 
 .. list-table::
    :header-rows: 1

@@ -404,3 +404,14 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 629,364 (A), 623,145 (B)
      - `s13 <s13-signoff-83mhz.rst>`_
+   * - r06
+     - d005e04
+     - release 2.0 by ``make grade-signoff``, both revisions, with
+       ``--release``
+     - +1.289 (A), +0.699 (B) func
+     - 0
+     - +0.093 (A), +0.096 (B) (ff)
+     -
+     - 0
+     - 629,364 (A), 623,145 (B)
+     - `r06 <r06-release-2.0.rst>`_
