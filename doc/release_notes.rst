@@ -85,9 +85,10 @@ of 12 runs, and every own check of both layouts passed but the clock
 report (``clk`` at ss 3.764 ns and 246 ps in A, 4.019 ns and 358 ps in B,
 against the plan's 2.5 ns and 250 ps), so the target ended ``failed:
 checks-a checks-b`` after 162 minutes. Continuous integration passed on
-a clean checkout of commit 00b590c with an empty ``HOME``, in 33 minutes
-at eight threads while the release run's sign-off runs shared the 15
-cores (the 20 minutes that CI must stay within are judged on a run alone);
+clean checkouts of commit 00b590c with an empty ``HOME`` at eight threads:
+in 33 minutes while the release run's sign-off runs shared the 15 cores,
+and in 32.8 minutes (1,969 s) alone but for a short sign-off run of the
+frozen check, over the 20 minutes that it must stay within (open);
 run r06's record has the rest.
 
 Targets
