@@ -21,6 +21,12 @@ $(error GRADE must be empty or 83mhz, not $(GRADE))
 endif
 FUNC_SDC := $(CONSTRAINTS).func.sdc
 
+# Constraints of the own checks and hand-off views of a finished layout, and the folder of their reports: those of
+# the layout's own clock, unless a grade names another (CLOCK)
+CHECK_CONSTRAINTS ?= $(CONSTRAINTS)
+CHECK_FUNC_SDC := $(CHECK_CONSTRAINTS).func.sdc
+CHECK_SUFFIX ?=
+
 # Revision A has the full outline, revision B the outline less the south strip, built in a folder of its own
 ifeq ($(REVISION),A)
 BUILD ?= build/flow
@@ -37,6 +43,7 @@ endif
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
+CHECK_REPORTS := $(REPORTS)$(CHECK_SUFFIX)
 VIEWS := $(BUILD)/views
 RUN_ID := $(shell date +%Y%m%d-%H%M%S)
 LOGS := $(BUILD)/logs/$(RUN_ID)
@@ -58,7 +65,7 @@ ROUTED_IMAGE := $(IMAGES)/$(TOP).png
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-test image cts route eco gds final signoff equiv clean-flow
+.PHONY: all synth floorplan place check-floorplan check-floorplan-test image cts route eco gds final equiv clean-flow
 .PHONY: clock-report utilization scan-sim xcheck power-sources
 
 all: place check-floorplan
@@ -189,8 +196,8 @@ $(IMAGE): $(RESULTS)/8_detail_place.odb flow/image.tcl
 FINAL_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 
 clock-report: $(FINAL)/$(TOP).def
-	@mkdir -p $(REPORTS)
-	OPENROAD=$(OPENROAD) python3 scripts/clock_report.py $< --views $(VIEWS) --out $(REPORTS)/clock_report.txt
+	@mkdir -p $(CHECK_REPORTS)
+	OPENROAD=$(OPENROAD) python3 scripts/clock_report.py $< --views $(VIEWS) --out $(CHECK_REPORTS)/clock_report.txt
 
 utilization: $(FINAL)/$(TOP).def
 	@mkdir -p $(REPORTS)
@@ -203,21 +210,25 @@ xcheck: $(FINAL)/$(TOP).v
 	$(XCHECK_COMMAND) $< $(BUILD)/xcheck
 
 # Every path from an SRAM's read data against the specification's read allowance, on the final layout with its
-# extracted wires at the slow corner, in the functional mode of the sign-off constraints; and the check's own test,
+# extracted wires at the slow corner, in the functional mode of the check's constraints; and the check's own test,
 # which needs a layout that passes
-SRAM_READS := $(REPORTS)/sram_read/sram_reads.tsv
-$(SRAM_READS): $(FINAL)/$(TOP).odb scripts/sram_read_timing.tcl $(FUNC_SDC)
-	@mkdir -p $(REPORTS)/sram_read
-	$(LAYOUT_ENV) TIMING_ODB=$(FINAL)/$(TOP).odb TIMING_SPEF=$(REPORTS)/14_final.slow.spef TIMING_SDC=$(FUNC_SDC) \
-	  TIMING_OUT=$(REPORTS)/sram_read $(LAYOUT_COMMAND) scripts/sram_read_timing.tcl > $(REPORTS)/sram_read/timing.log 2>&1 \
-	  || { tail -5 $(REPORTS)/sram_read/timing.log; rm -f $@; exit 1; }
+SRAM_READ_DIR := $(CHECK_REPORTS)/sram_read
+SRAM_READS := $(SRAM_READ_DIR)/sram_reads.tsv
+SRAM_READ_INPUTS := $(FINAL)/$(TOP).odb $(REPORTS)/14_final.slow.spef scripts/sram_read_timing.tcl $(CHECK_FUNC_SDC) \
+  $(FLOW_COMMON)
+$(SRAM_READ_DIR)/inputs.sum: FORCE
+	$(call content_sum,$(SRAM_READ_INPUTS),$(LAYOUT_VERSION))
+$(SRAM_READS): $(SRAM_READ_DIR)/inputs.sum
+	$(LAYOUT_ENV) TIMING_ODB=$(FINAL)/$(TOP).odb TIMING_SPEF=$(REPORTS)/14_final.slow.spef TIMING_SDC=$(CHECK_FUNC_SDC) \
+	  TIMING_OUT=$(SRAM_READ_DIR) $(LAYOUT_COMMAND) scripts/sram_read_timing.tcl > $(SRAM_READ_DIR)/timing.log 2>&1 \
+	  || { tail -5 $(SRAM_READ_DIR)/timing.log; rm -f $@; exit 1; }
 
 .PHONY: sram-read-check sram-read-check-test
 sram-read-check: $(SRAM_READS)
-	python3 scripts/sram_read_check.py $(SRAM_READS) --out $(REPORTS)/sram_read_check.txt
+	python3 scripts/sram_read_check.py $(SRAM_READS) --out $(CHECK_REPORTS)/sram_read_check.txt
 
 sram-read-check-test: $(SRAM_READS)
-	bash scripts/sram_read_check_test.sh $(SRAM_READS) $(BUILD)/sram_read_check_test
+	bash scripts/sram_read_check_test.sh $(SRAM_READS) $(CHECK_REPORTS)/sram_read_check_test
 
 # Equivalence of the last netlist through global placement, after scan stitching, with the RTL
 $(RESULTS)/7_scan_stitch.v: $(RESULTS)/7_scan_stitch.odb flow/write_netlist.tcl
@@ -226,12 +237,13 @@ $(RESULTS)/7_scan_stitch.v: $(RESULTS)/7_scan_stitch.odb flow/write_netlist.tcl
 equiv: $(RESULTS)/7_scan_stitch.v $(RESULTS)/1_synth.v
 	$(call run_stage,equiv,$(EQUIV_COMMAND) $(RESULTS)/7_scan_stitch.v $(RESULTS)/1_synth.stages $(BUILD)/equiv "$(SLOW_LIB) $(SRAM_LIBS)" $(RTL_FILES))
 
-# The whole flow from a clean build to GDS, the sign-off run and the own checks; every check runs, and any failure
-# fails the target at the end
+# Release 1.0: the whole flow from a clean build to GDS, the sign-off run and the own checks; every check runs, and
+# any failure fails the target at the end
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= clock-report utilization scan-sim xcheck equiv check-floorplan views-check
-signoff:
+.PHONY: signoff-1.0
+signoff-1.0:
 	$(MAKE) clean-flow
 	$(MAKE) final THREADS=$(THREADS)
 	$(MAKE) power-sources
@@ -240,8 +252,8 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make signoff: all passed"
+	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff-1.0: all passed"
 
 # Feed points of the IR analysis, from the final DEF's met5 straps; the file is committed with the layout it fits
 POWER_SOURCES ?= signoff/$(TOP).power.toml
