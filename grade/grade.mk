@@ -29,6 +29,7 @@ grade_check_make = $(call grade_make,$(1)) -o $(grade_folder)/final/$(TOP).def -
 
 ifeq ($(GRADE),)
 .PHONY: grade grade-a grade-b grade-rtl grade-bench grade-gap grade-sram-read-1.3 grade-views grade-checks-a grade-checks-b \
+  grade-views-75mhz grade-checks-75mhz-a grade-checks-75mhz-b grade-latency signoff \
   grade-signoff grade-early
 
 # Both revisions' layouts to GDS, each after the release 1.3 layout of its revision, and the picture of revision A's
@@ -37,10 +38,12 @@ GRADE_IMAGE := doc/images/$(TOP)_83mhz.png
 grade: grade-a grade-b
 grade-a:
 	$(MAKE) eco-spare-a
+	$(call grade_make,A) floorplan-capture-check
 	$(call grade_make,A) final
 	cp $(GRADE_BUILD)/a/images/$(TOP).png $(GRADE_IMAGE)
 grade-b:
 	$(MAKE) eco-spare-b
+	$(call grade_make,B) floorplan-capture-check
 	$(call grade_make,B) final
 
 # The grade's RTL, and the testbench on it at 12.0 ns
@@ -77,6 +80,33 @@ grade-sram-read-1.3: eco-spare
 	    --out $(GRADE_BUILD)/release_1.3_$$rev/sram_read_check.txt | tail -4 || failed="$$failed $$rev"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "grade-sram-read-1.3: release 1.3 misses the read allowance in:$$failed" >&2; exit 1; fi
+
+# Scope of the read allowance miss: every released layout of releases 1.0 to 1.3 timed at 13.333 ns and at 12.0 ns,
+# and the fastest clk at which each keeps the allowance, with and without the margin
+SCOPE_BUILD := $(GRADE_BUILD)/read_scope
+SCOPE_LAYOUTS := 1.0_a:build/flow 1.0_b:build/flow_b 1.1_a:build/eco/ring_reset/a 1.1_b:build/eco/ring_reset/b \
+  1.2_a:build/eco/fifo_order/a 1.2_b:build/eco/fifo_order/b 1.3_a:build/eco/spares/a 1.3_b:build/eco/spares/b
+SCOPE_CLOCKS := 75mhz:constraints/$(TOP).func.sdc 83mhz:constraints/$(TOP)_83mhz.func.sdc
+.PHONY: release-read-scope
+release-read-scope: eco-spare
+	@failed=""; \
+	for layout in $(SCOPE_LAYOUTS); do \
+	  name=$${layout%%:*}; folder=$${layout#*:}; \
+	  for clock in $(SCOPE_CLOCKS); do \
+	    out=$(SCOPE_BUILD)/$${name}_$${clock%%:*}; mkdir -p $$out; \
+	    echo "release-read-scope: release $$name at $${clock%%:*}"; \
+	    FLOW_RESULTS=$$out FLOW_REPORTS=$$out FLOW_VIEWS=$$folder/views THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	      TIMING_ODB=$$folder/final/$(TOP).odb TIMING_SPEF=$$folder/reports/14_final.slow.spef TIMING_SDC=$${clock#*:} \
+	      TIMING_OUT=$$out $(LAYOUT_COMMAND) scripts/sram_read_timing.tcl > $$out/timing.log 2>&1 \
+	      || { tail -5 $$out/timing.log; failed="$$failed $${name}_$${clock%%:*}"; continue; }; \
+	    python3 scripts/sram_read_check.py $$out/sram_reads.tsv --out $$out/sram_read_check.txt | tail -1 || true; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release-read-scope: timing failed:$$failed" >&2; exit 1; fi
+	python3 scripts/sram_read_scope.py $(foreach layout,$(SCOPE_LAYOUTS),$(word 1,$(subst :, ,$(layout))):$(SCOPE_BUILD)/$(word 1,$(subst :, ,$(layout)))_75mhz/sram_reads.tsv:$(SCOPE_BUILD)/$(word 1,$(subst :, ,$(layout)))_83mhz/sram_reads.tsv) \
+	  --out $(SCOPE_BUILD)/scope.tsv
+	bash scripts/sram_read_scope_test.sh $(SCOPE_BUILD)/1.3_a_75mhz/sram_reads.tsv $(SCOPE_BUILD)/1.3_a_83mhz/sram_reads.tsv \
+	  $(SCOPE_BUILD)/test
 
 # Hand-off views and own checks of each revision's grade layout
 grade-views: grade
@@ -122,10 +152,73 @@ grade-signoff:
 	if [ -n "$$failed" ]; then echo "make grade-signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make grade-signoff: all passed"
 
+# Release 2.1: release 2.0's layouts at the specification's 75 MHz. The checks that time the layout at a clock, and
+# the views, run again with the releases' constraints into folders of their own; the others read no clock, and their
+# results on the same files serve both clocks.
+GRADE_OWN_CHECKS_75MHZ := clock-report sram-read-check sram-read-check-test views-check
+grade-views-75mhz: grade
+	$(call grade_check_make,A) CLOCK=75mhz views
+	$(call grade_check_make,B) CLOCK=75mhz views
+grade-checks-75mhz-a: grade-a
+	@failed=""; \
+	for check in $(GRADE_OWN_CHECKS_75MHZ) release-digest release-digest-test; do \
+	  $(call grade_check_make,A) CLOCK=75mhz $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade-checks-75mhz-a: failed:$$failed" >&2; exit 1; fi; \
+	echo "grade-checks-75mhz-a: all passed"
+grade-checks-75mhz-b: grade-b
+	@failed=""; \
+	for check in $(GRADE_OWN_CHECKS_75MHZ) release-digest release-digest-test; do \
+	  $(call grade_check_make,B) CLOCK=75mhz $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade-checks-75mhz-b: failed:$$failed" >&2; exit 1; fi; \
+	echo "grade-checks-75mhz-b: all passed"
+
+# Clock latency of release 2.1's timing models against release 1.3's, at both corners and in both revisions
+.PHONY: grade-latency
+grade-latency: eco-spare-views grade-views-75mhz
+	python3 scripts/model_latency.py \
+	  $(foreach rev,a b,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+	  $(rev)_$(corner):build/eco/spares/$(rev)/handoff/$(TOP).$(corner).lib:$(GRADE_BUILD)/$(rev)/handoff_75mhz/$(TOP).$(corner).lib)) \
+	  --out $(GRADE_BUILD)/model_latency.tsv
+
+# The current release from a clean build: releases 1.0 to 1.3 and both grade layouts, the four sign-off
+# configurations two at a time at GRADE_SIGNOFF_JOBS each (75 MHz, then 83.3 MHz), and meanwhile the benches and the
+# own checks of both layouts at both clocks; every check runs, and the target ends with each configuration's verdict
+# and the own checks that failed
+RELEASE_CONFIGS_75MHZ := $(TOP)_75mhz $(TOP)_75mhz_revb
+RELEASE_CONFIGS_83MHZ := $(TOP)_83mhz $(TOP)_83mhz_revb
+signoff:
+	rm -rf $(GRADE_BUILD) $(addprefix build/signoff/,$(RELEASE_CONFIGS_75MHZ) $(RELEASE_CONFIGS_83MHZ))
+	$(MAKE) grade THREADS=$(THREADS)
+	$(call grade_make,A) power-sources
+	$(call grade_make,B) power-sources
+	@mkdir -p build/signoff
+	@failed=""; pids=""; \
+	for config in $(RELEASE_CONFIGS_75MHZ); do \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config -j $(GRADE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) \
+	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for check in grade-checks-75mhz-a grade-checks-75mhz-b grade-checks-a grade-checks-b grade-bench grade-gatesim \
+	  release-read-scope grade-latency; do \
+	  $(MAKE) $$check THREADS=2 || failed="$$failed $$check"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; pids=""; \
+	for config in $(RELEASE_CONFIGS_83MHZ); do \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config -j $(GRADE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) \
+	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	for config in $(RELEASE_CONFIGS_75MHZ) $(RELEASE_CONFIGS_83MHZ); do \
+	  tail -n 1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off-$$config"; \
+	  echo "make signoff: $$(tail -n 1 build/signoff/$$config.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: all passed"
+
 # For continuous integration: revision A of the grade through detailed placement with the floorplan check, the
 # sign-off command's early checks on it, and equivalence of its stitched netlist with the grade's RTL
 grade-early:
-	$(MAKE) eco-spare-a
 	$(call grade_make,A) place check-floorplan equiv early
 ci: grade-early
 
@@ -164,8 +257,27 @@ $(RTL_FILES) &: $(GRADE_STAMPS)/rtl.sum
 $(STAMPS)/synth.sum: $(RTL_FILES)
 
 # The release 1.3 layout whose outline the grade keeps, made by the releases' make
-$(GRADE_FLOORPLAN_DEF):
+$(GRADE_RELEASE_DEF):
 	$(MAKE) GRADE= REVISION=A BUILD=build/flow eco-spare-$(GRADE_REV)
+
+# The floorplan that the stages read, captured from that layout: it must equal a new capture of the rebuilt layout,
+# and the check must fail on a changed copy
+.PHONY: floorplan-capture floorplan-capture-check floorplan-capture-check-test
+FLOORPLAN_CAPTURE_NAME = release 1.3's final layout of revision $(REVISION)
+floorplan-capture: $(GRADE_RELEASE_DEF)
+	python3 scripts/capture_floorplan.py $< --name "$(FLOORPLAN_CAPTURE_NAME)" --out $(GRADE_FLOORPLAN_DEF)
+floorplan-capture-check: $(GRADE_RELEASE_DEF)
+	python3 scripts/capture_floorplan.py $< --name "$(FLOORPLAN_CAPTURE_NAME)" --check $(GRADE_FLOORPLAN_DEF)
+floorplan-capture-check-test: $(GRADE_RELEASE_DEF)
+	@mkdir -p $(BUILD)/floorplan_capture_test
+	sed '0,/^    - rd_data\[0\] /s//    - rd_data[1] /' $(GRADE_FLOORPLAN_DEF) > $(BUILD)/floorplan_capture_test/pin_swapped.def
+	@if cmp -s $(GRADE_FLOORPLAN_DEF) $(BUILD)/floorplan_capture_test/pin_swapped.def; then \
+	  echo "floorplan-capture-check-test: the edit did not apply" >&2; exit 1; fi
+	@if python3 scripts/capture_floorplan.py $< --name "$(FLOORPLAN_CAPTURE_NAME)" \
+	  --check $(BUILD)/floorplan_capture_test/pin_swapped.def > $(BUILD)/floorplan_capture_test/check.log; then \
+	  echo "floorplan-capture-check-test: the check passes a changed pin" >&2; exit 1; fi
+	@tail -1 $(BUILD)/floorplan_capture_test/check.log
+	@echo "floorplan-capture-check-test: fails on a changed pin, as it must"
 
 # Spare groups, planned on the detailed placement and legalized before the clock tree
 GRADE_SPARE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
@@ -183,12 +295,28 @@ spare-distance: $(FINAL)/$(TOP).def
 	set -o pipefail; python3 scripts/spare_groups.py measure $< --lef $(GRADE_SPARE_LEFS) --limit $(GRADE_SPARE_LIMIT) \
 	  --contents $(GRADE_SPARE_CONTENTS) | tee $(REPORTS)/spare_distance.txt
 
+# The final DEF is release 2.0's, whose digest run r06 recorded: release 2.1 signs off these layouts unchanged. The
+# GDS carries the time it was written, so it is not compared.
+.PHONY: release-digest release-digest-test
+RELEASE_DIGESTS := grade/release_2.0.md5
+release-digest: $(FINAL)/$(TOP).def
+	bash scripts/def_digest_check.sh $(RELEASE_DIGESTS) $(FINAL)/$(TOP).def $<
+release-digest-test: $(FINAL)/$(TOP).def
+	@mkdir -p $(BUILD)/release_digest_test
+	cp $< $(BUILD)/release_digest_test/$(TOP).def
+	echo "# changed" >> $(BUILD)/release_digest_test/$(TOP).def
+	@if bash scripts/def_digest_check.sh $(RELEASE_DIGESTS) $(FINAL)/$(TOP).def $(BUILD)/release_digest_test/$(TOP).def; then \
+	  echo "release-digest-test: the check passes a changed DEF" >&2; exit 1; fi
+	@if bash scripts/def_digest_check.sh $(RELEASE_DIGESTS) $(BUILD)/none/$(TOP).def $<; then \
+	  echo "release-digest-test: the check passes a DEF that has no released digest" >&2; exit 1; fi
+	@echo "release-digest-test: fails on a changed DEF and on a missing digest, as it must"
+
 # Every signal pin as in release 1.3's layout of the same revision, and the check's own test
 compare-pins-release: $(FINAL)/$(TOP).def
 	@mkdir -p $(REPORTS)
-	python3 scripts/compare_pins.py --same-outline $(GRADE_FLOORPLAN_DEF) $< --out $(REPORTS)/compare_pins_release.txt
+	python3 scripts/compare_pins.py --same-outline $(GRADE_RELEASE_DEF) $< --out $(REPORTS)/compare_pins_release.txt
 compare-pins-release-test: $(FINAL)/$(TOP).def
-	bash scripts/compare_pins_test.sh $(GRADE_FLOORPLAN_DEF) $< $(BUILD)/compare_pins_release_test --same-outline
+	bash scripts/compare_pins_test.sh $(GRADE_RELEASE_DEF) $< $(BUILD)/compare_pins_release_test --same-outline
 
 # Revision B's grade against revision A's grade on the edges that B keeps, and the check's own test
 GRADE_A_DEF := $(GRADE_BUILD)/a/final/$(TOP).def
