@@ -222,6 +222,9 @@ grade-early:
 	$(call grade_make,A) place check-floorplan equiv early
 ci: grade-early
 
+# Gate-level reset tests of the grade's layouts at 13.333 and 12.0 ns
+include grade/gatesim.mk
+
 else
 # ---------------------------------------------------------------------------------------------------------------
 # The grade's own make: the stage rules of the main Makefile, with the grade's RTL, constraints and settings
