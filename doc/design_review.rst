@@ -634,3 +634,76 @@ each is fixed as below.
        the read arcs 3 ns, so that placement and repair work to it.
      - ``sram-read-check`` and its test on both grade layouts; the same
        check fails on release 1.3's layouts at their own period (run f01)
+
+Review of the plan for release 2.1
+==================================
+
+The plan for release 2.1, which puts the 75 MHz part on release 2.0's
+layouts, was reviewed before work on it began. H1 to H5 are its findings;
+each is fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The clock latencies, scan chains and spare groups of release 2.0's
+       layouts differ from release 1.3's (``clk`` at ss 3.215 ns in 1.3 B
+       against 3.587 ns in 2.0 B, and 0.112 ns later at ff). A chip that
+       swaps release 1.3 for 2.1 with no change at its level loses setup
+       at the neighbours' inputs and hold at the block's inputs, and its
+       scan patterns no longer fit.
+     - high
+     - *aclr_sem integration*, section Release 2.1, tells the chip what
+       it keeps and what it must redo, with the table of model latencies
+       against release 1.3's at ss and ff in both revisions.
+     - ``make grade-latency`` (scripts/model_latency.py on both releases'
+       timing models)
+   * - H2
+     - The GDS writer stamps the write time, so no rebuilt GDS equals
+       release 2.0's bytes, and a digest check of the GDS cannot pass.
+     - medium
+     - Release 2.1 is identified by its final DEFs, which must have the
+       digests that run r06 recorded (grade/release_2.0.md5).
+     - ``release-digest`` on both layouts, and its test with a changed
+       DEF and a path without a digest
+   * - H3
+     - The grade's floorplan reads release 1.3's DEF, so CI builds
+       release 1.0's revision A through routing and three ECOs before the
+       grade places, and two sub-makes can build the same folders at
+       once.
+     - medium
+     - The grade's floorplan stages read a capture of release 1.3's
+       floorplan (grade/floorplan_a.def, floorplan_b.def, written by
+       scripts/capture_floorplan.py). A full build checks that a new
+       capture of the rebuilt layout equals the committed one, and CI
+       runs no release layout beyond detailed placement.
+     - ``floorplan-capture-check`` and its test; the frozen check against
+       the rebuilt release 1.3 layouts; the grade's DEFs rebuilt byte for
+       byte from the capture (run r07)
+   * - H4
+     - The gate-level reset benches hard-code the 13.333 ns period, its
+       3:1 phase with ``ring_clk`` and their sweep spans, so a run "at
+       12.0 ns" would be another 13.333 ns run.
+     - medium
+     - The releases' benches stay as they are. Release 2.0's layouts get
+       a copy with the ``clk`` period, the sweep spans and the phases as
+       parameters (grade/gatesim/), and at 12.0 ns the phases of ``clk``
+       against ``ring_clk`` over the 120 ns that ten ``clk`` and three
+       ``ring_clk`` periods fill are swept.
+     - ``make grade-gatesim`` on both layouts at both corners and both
+       periods (run v08)
+   * - H5
+     - The 75 MHz and 83.3 MHz views and read-check tables of one layout
+       would share output paths keyed by file dates, so the second clock
+       can read the first one's files as up to date.
+     - medium
+     - The checks and views at 75 MHz (``CLOCK=75mhz``) write to folders
+       of their own (``handoff_75mhz``, ``reports_75mhz``), and their
+       rules rerun when the content of an input changes.
+     - the views' checks and the read check at each clock (run s14)

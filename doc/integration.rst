@@ -4,8 +4,9 @@ aclr_sem integration
 
 aclr_sem is a hard block with an L-shaped outline. The trigger and
 timestamp block sits in its north-east notch. The block is delivered in
-two revisions built from one synthesized netlist, at 75 MHz (releases 1.0
-to 1.3) and at 83.3 MHz (release 2.0, section Release 2.0). Its function,
+two revisions, at 75 MHz (release 2.1, section Release 2.1, which
+supersedes releases 1.0 to 1.3) and at 83.3 MHz (release 2.0, section
+Release 2.0); both releases are the same two layouts. Its function,
 ports and registers are given in *aclr_sem specification* and *aclr_sem
 interface*.
 
@@ -228,6 +229,177 @@ What differs for your chip:
 - Hold at the fast corner: +0.093 ns in revision A and +0.096 ns in B
   inside the block; the models' earliest ``clk`` register is the bound for
   your side, as in Clocks and resets.
+
+
+Release 2.1: the 75 MHz part on release 2.0's layouts
+=====================================================
+
+Release 2.1 is release 2.0's two layouts, unchanged, signed off at the
+specification's 75 MHz (``clk`` at 13.333 ns) with the releases'
+constraints. It supersedes release 1.3 for the 75 MHz product, and
+release 2.0 stays the 83.3 MHz grade. Which layout serves which clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product clock
+     - Release
+     - Layouts
+     - Views
+   * - 75 MHz
+     - 2.1 (supersedes 1.0 to 1.3)
+     - release 2.0's, final DEFs as in run r06
+     - ``make grade-views-75mhz`` (build/grade/a/handoff_75mhz and
+       b/handoff_75mhz)
+   * - 83.3 MHz
+     - 2.0
+     - release 2.0's
+     - ``make grade-views`` (build/grade/a/handoff and b/handoff)
+
+The 75 MHz views are the same GDS, LEF, netlist, SPEF, timing models and
+pin table as release 2.0's. Only the SDC files differ: they carry ``clk``
+at 13.333 ns and the reset bound of 12.9 ns, as in releases 1.0 to 1.3.
+The timing models contain no period, so their arcs are release 2.0's.
+
+Why release 1.3 is superseded
+-----------------------------
+
+The SRAMs' timing model is typical only and times a read at 0.34 to
+0.53 ns, where the specification plans for up to 3 ns at ss. An own
+check (``make sram-read-check``) therefore asks every path from an SRAM's
+read data for the rest of the 3 ns plus the releases' 0.3 ns margin. The
+layouts of releases 1.0 to 1.3 fail it at their own 75 MHz, while
+sign-off, which times the model as it stands, passes them (runs f01 and
+f03). Release 2.0's layouts keep it at 75 MHz with +0.948 ns (A) and
++0.900 ns (B) to spare (run s14).
+
+Erratum of releases 1.0 to 1.3
+------------------------------
+
+In every release from 1.0 to 1.3, 8 of 304 read paths in revision A and
+7 in revision B are short of the read allowance and margin at 13.333 ns
+(run f03). A read path has half a ``clk`` period, so its spare grows by
+half of any period increase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Least spare at 75 MHz
+     - Worst path
+     - Fastest ``clk`` with the margin
+     - Fastest ``clk`` without it
+   * - A
+     - -0.270 ns
+     - ``u_coeff`` port 1 into ``u_mapper.weight``
+     - 72.1 MHz
+     - 75.3 MHz
+   * - B
+     - -0.996 ns (-0.998 ns in 1.0)
+     - ``u_coeff`` port 0 into ``u_regs.reply_data``
+     - 65.2 MHz (65.3 MHz in 1.1)
+     - 67.9 MHz
+
+A chip that holds one of these releases must either move to release 2.1
+or run ``clk`` no faster than the table allows where the SRAMs' read time
+can reach the specification's 3 ns. Revision A keeps the read allowance
+itself at 75 MHz by 30 ps, but not the margin. Revision B misses it by up
+to 0.70 ns.
+
+Moving from release 1.3 to release 2.1
+--------------------------------------
+
+What stays, as the frozen checks of both 75 MHz configurations show
+(run s14): the outline, every signal pin (name, layer and rectangle), the
+pin order and the met5 straps, which are the block's supply pins. The
+block drops into release 1.3's place without a change to the chip's
+floorplan or grid.
+
+What you must redo:
+
+- Balance ``clk`` and ``ring_clk`` to release 2.1's model latencies. The
+  table gives release 2.1's latest register (``max_clock_tree_path``,
+  rising edge at zero input slew) and earliest (``min_clock_tree_path``)
+  and the change from release 1.3 (``make grade-latency``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Revision, corner, clock
+       - Latest (change)
+       - Earliest (change)
+     * - A, ss_100C_1v60, ``clk``
+       - 3.447 ns (-0.030)
+       - 3.223 ns (-0.021)
+     * - A, ss_100C_1v60, ``ring_clk``
+       - 2.100 ns (+0.093)
+       - 2.030 ns (+0.092)
+     * - A, ff_n40C_1v95, ``clk``
+       - 1.289 ns (-0.023)
+       - 1.193 ns (-0.011)
+     * - A, ff_n40C_1v95, ``ring_clk``
+       - 0.785 ns (+0.022)
+       - 0.738 ns (+0.024)
+     * - B, ss_100C_1v60, ``clk``
+       - 3.587 ns (+0.371)
+       - 3.332 ns (+0.346)
+     * - B, ss_100C_1v60, ``ring_clk``
+       - 2.053 ns (+0.059)
+       - 1.992 ns (+0.060)
+     * - B, ff_n40C_1v95, ``clk``
+       - 1.343 ns (+0.133)
+       - 1.230 ns (+0.112)
+     * - B, ff_n40C_1v95, ``ring_clk``
+       - 0.773 ns (+0.017)
+       - 0.725 ns (+0.020)
+
+  Revision B's ``clk`` arrives 0.371 ns later at ss and 0.112 ns later
+  at ff. A chip that keeps release 1.3's balance loses that much setup
+  at the neighbours' inputs that the block drives, and the block's
+  inputs lose hold by the earliest register's change.
+- Time the chip again with release 2.1's timing models, SPEF and SDC
+  files. The port budgets are the releases', and the reference registers
+  of the hand-off SDC are the new layout's.
+- Make new scan patterns. The scan chains are release 2.0's: the same 16
+  ports, but new chains with 616 or 617 flops on ``clk`` and 430 on
+  ``ring_clk`` in another order.
+- Plan metal-only changes on release 2.1's spare groups, which are
+  release 2.0's (110 in revision A, 102 in B), not on release 1.3's.
+
+Power and IR drop at 75 MHz
+---------------------------
+
+Power is taken as for release 1.3 (tt_025C_1v80, the testbench's
+sustained workload of 306.6 us with ``clk`` at 13.333 ns and ``ring_clk``
+at 40 ns, activity from a simulation of the routed netlist without cell
+delays):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share (mW)
+     - Revision A
+     - Revision B
+   * - Logic: clock network, registers, other gates
+     - 27.61: 11.12, 9.70, 6.79
+     - 27.46: 11.03, 9.67, 6.76
+   * - SRAMs by their Liberty models
+     - 29.50
+     - 29.50
+   * - SRAMs by the assumption of 5 mW each
+     - 40.00
+     - 40.00
+   * - Total (run s15)
+     - 97.11
+     - 96.96
+   * - Release 1.3, total (run s11)
+     - 97.20
+     - 99.02
+
+The total is an estimate for the reasons given for release 1.3 in
+section Power. The static IR drop at that power is 0.52% in revision A
+(9.3 mV) and 0.54% in B (9.8 mV), so your grid may use up to 2.48% and
+2.46% from the pads to the strap ends, as with release 1.3.
 
 
 Spare groups and metal-only changes

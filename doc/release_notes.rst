@@ -190,6 +190,21 @@ Release 1.3 is tagged ``v1.3`` and is signed off in both revisions. Its
 design files are those of commit bcd8c1f, on which the release run r05
 ran. Later commits change only documents and run records.
 
+Erratum (release 2.1)
+---------------------
+
+Release 1.3's layouts miss the specification's 3 ns SRAM read allowance
+with the releases' 0.3 ns margin at their own 13.333 ns, which sign-off
+passes because it times the SRAMs' typical-only model (run f03). In
+revision A, 8 of 304 read paths are short, by up to 0.270 ns
+(``u_coeff`` port 1 into ``u_mapper.weight``), and the fastest ``clk``
+that keeps the allowance is 72.1 MHz with the margin and 75.3 MHz without
+it. In revision B, 7 of 304 are short, by up to 0.996 ns (``u_coeff``
+port 0 into ``u_regs.reply_data``), and the fastest ``clk`` is
+65.2 MHz with the margin and 67.9 MHz without it. Release 2.1 supersedes
+release 1.3 for the 75 MHz part; *aclr_sem integration*, section
+Release 2.1, says what a chip that holds it must do.
+
 Changes
 -------
 
@@ -374,6 +389,21 @@ Release 1.2 is tagged ``v1.2`` and is signed off in both revisions. Its
 design files are those of commit 132e979. Later commits change only
 documents, run records and the wording of the pending list
 (signoff/pending), until release 1.3.
+
+Erratum (release 2.1)
+---------------------
+
+Release 1.2's layouts miss the specification's 3 ns SRAM read allowance
+with the releases' 0.3 ns margin at their own 13.333 ns, which sign-off
+passes because it times the SRAMs' typical-only model (run f03). In
+revision A, 8 of 304 read paths are short, by up to 0.270 ns
+(``u_coeff`` port 1 into ``u_mapper.weight``), and the fastest ``clk``
+that keeps the allowance is 72.1 MHz with the margin and 75.3 MHz without
+it. In revision B, 7 of 304 are short, by up to 0.996 ns (``u_coeff``
+port 0 into ``u_regs.reply_data``), and the fastest ``clk`` is
+65.2 MHz with the margin and 67.9 MHz without it. Release 2.1 supersedes
+release 1.2 for the 75 MHz part; *aclr_sem integration*, section
+Release 2.1, says what a chip that holds it must do.
 
 Changes
 -------
@@ -590,6 +620,21 @@ Release 1.1
 Release 1.1 is tagged ``v1.1`` and is signed off in both revisions. Its
 design files are those of commit fdb4f78. Later commits change only
 documents, run records and the reasons' wording in signoff/pending.
+
+Erratum (release 2.1)
+---------------------
+
+Release 1.1's layouts miss the specification's 3 ns SRAM read allowance
+with the releases' 0.3 ns margin at their own 13.333 ns, which sign-off
+passes because it times the SRAMs' typical-only model (run f03). In
+revision A, 8 of 304 read paths are short, by up to 0.270 ns
+(``u_coeff`` port 1 into ``u_mapper.weight``), and the fastest ``clk``
+that keeps the allowance is 72.1 MHz with the margin and 75.3 MHz without
+it. In revision B, 7 of 304 are short, by up to 0.996 ns (``u_coeff``
+port 0 into ``u_regs.reply_data``), and the fastest ``clk`` is
+65.3 MHz with the margin and 67.9 MHz without it. Release 2.1 supersedes
+release 1.1 for the 75 MHz part; *aclr_sem integration*, section
+Release 2.1, says what a chip that holds it must do.
 
 Changes
 -------
@@ -829,6 +874,21 @@ Release 1.0
 Release 1.0 is tagged ``v1.0``. Its files are those of commit e349943 for
 revision A and bbe5f44 for revision B. Revision A is signed off. Revision B
 is not, because of a fault in the sign-off command's frozen check.
+
+Erratum (release 2.1)
+---------------------
+
+Release 1.0's layouts miss the specification's 3 ns SRAM read allowance
+with the releases' 0.3 ns margin at their own 13.333 ns, which sign-off
+passes because it times the SRAMs' typical-only model (run f03). In
+revision A, 8 of 304 read paths are short, by up to 0.270 ns
+(``u_coeff`` port 1 into ``u_mapper.weight``), and the fastest ``clk``
+that keeps the allowance is 72.1 MHz with the margin and 75.3 MHz without
+it. In revision B, 7 of 304 are short, by up to 0.998 ns (``u_coeff``
+port 0 into ``u_regs.reply_data``), and the fastest ``clk`` is
+65.2 MHz with the margin and 67.9 MHz without it. Release 2.1 supersedes
+release 1.0 for the 75 MHz part; *aclr_sem integration*, section
+Release 2.1, says what a chip that holds it must do.
 
 Contents
 --------

@@ -6,8 +6,9 @@ runs/signoff.csv holds the main figures of runs s06 (``aclr_sem``), s07
 (``aclr_sem_revb``), s08 (``aclr_sem_eco`` and ``aclr_sem_revb_eco``,
 release 1.1), s10 (``aclr_sem_eco2`` and ``aclr_sem_revb_eco2``,
 release 1.2), s11 (``aclr_sem_eco3`` and ``aclr_sem_revb_eco3``,
-release 1.3) and s13 (``aclr_sem_83mhz`` and ``aclr_sem_83mhz_revb``,
-release 2.0), written by the sign-off command's --record; the record check
+release 1.3), s13 (``aclr_sem_83mhz`` and ``aclr_sem_83mhz_revb``,
+release 2.0) and s15 (``aclr_sem_75mhz`` and ``aclr_sem_75mhz_revb``,
+release 2.1), written by the sign-off command's --record; the record check
 compares later runs with it.
 
 Each row is one run of the flow or of the sign-off checks that decided
@@ -415,3 +416,34 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 629,364 (A), 623,145 (B)
      - `r06 <r06-release-2.0.rst>`_
+   * - f03
+     - 98c7768
+     - SRAM read allowance of releases 1.0 to 1.3 at 13.333 and 12.0 ns
+     - -0.270 (A), -0.998 (B) read spare at 13.333 ns
+     -
+     -
+     -
+     -
+     -
+     - `f03 <f03-read-scope.rst>`_
+   * - s14, s15
+     - 1e481cf, 98c7768
+     - sign-off of release 2.0's layouts at 75 MHz, both revisions, and
+       the own checks at 13.333 ns
+     - +2.622 (A), +2.032 (B) func
+     - 0
+     - +0.093 (A), +0.096 (B) (ff)
+     -
+     - 0
+     - 629,364 (A), 623,145 (B)
+     - `s14 <s14-signoff-75mhz.rst>`_
+   * - i01
+     - 4c369dc, 1c8ef12
+     - time of continuous integration by target
+     -
+     -
+     -
+     -
+     -
+     -
+     - `i01 <i01-ci-time.rst>`_
