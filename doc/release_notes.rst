@@ -7,13 +7,167 @@ full L-shaped outline, and revision B has its south edge moved north by
 229 um. Release 1.0 is the first layout of both revisions, and releases
 1.1 to 1.3 are ECOs on the routed layouts of the release before them.
 Release 2.0 is the 83.3 MHz grade: a new layout of both revisions in
-release 1.3's outlines and pins. Each
+release 1.3's outlines and pins. Release 2.1 signs off the same layouts at
+75 MHz and supersedes releases 1.0 to 1.3, whose SRAM read paths miss the
+specification's read allowance (the erratum under each). Each
 release is tagged, and each revision of it is signed off by a release run
 of the sign-off command from a clean checkout with the locked limits beside
 it. A revision is signed off when its release run ends ``SIGNOFF PASS``.
 
 Every figure below names the run that gave it. The records of the runs are
 listed in *Runs*.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's two layouts, unchanged, signed off at the
+specification's 75 MHz (``clk`` at 13.333 ns). It supersedes releases 1.0
+to 1.3 for the 75 MHz part, and release 2.0 stays the 83.3 MHz grade.
+Its design files are those of commit 6115847, on which the release run
+r07 ran.
+
+Changes
+-------
+
+Run f01 found that release 1.3's layouts miss the specification's 3 ns
+SRAM read allowance with the releases' 0.3 ns margin at their own
+13.333 ns, and run f03 found the same miss in every release from 1.0 on
+(the erratum under each of them). Release 2.0's layouts keep the
+allowance at 12.0 ns and sit in release 1.3's outline, pins, pin order
+and met5 straps, so the 75 MHz part moves to them:
+
+- Sign-off configurations aclr_sem_75mhz and aclr_sem_75mhz_revb with the
+  specification's limits for each revision's outline, ``clk`` at
+  13.333 ns, the releases' functional and scan-shift constraints (which
+  match every object of the grade's netlist), the frozen check against
+  release 1.3's layout of the same revision with met5, and the releases'
+  margins as goals. They name the same layout files as release 2.0's
+  configurations.
+- An own check that each signed-off final DEF has the digest that run
+  r06 recorded for release 2.0 (``release-digest``, with its test). The
+  GDS carries its write time and is not compared.
+- The own checks and hand-off views at 75 MHz, in folders of their own
+  (``reports_75mhz``, ``handoff_75mhz``), whose rules rerun when an
+  input's content changes.
+- Gate-level reset tests of release 2.0's layouts (``make
+  grade-gatesim``): a copy of the releases' bench with the ``clk``
+  period, its phase against ``ring_clk`` and the sweep spans as
+  parameters, run on both revisions at ss and ff at 13.333 ns and at
+  12.0 ns with three phases.
+- ``make signoff`` now builds and signs off the current release, both
+  revisions at both clocks, with every own check, and ends with one
+  verdict line per configuration. Release 1.0's target is now ``make
+  signoff-1.0``; the other releases keep theirs.
+- The grade's floorplan stages read a committed capture of release 1.3's
+  floorplan, which a full build checks against the rebuilt layout, so
+  that continuous integration no longer routes release 1.0 and runs the
+  three ECOs before the grade places: it took 754 s for commit 54f1484
+  (run i01), down from 1,969 s.
+- A review of the plan found five points, H1 to H5, each fixed (*aclr_sem
+  design review*, section Review of the plan for release 2.1).
+
+For the chip, *aclr_sem integration*, section Release 2.1, gives which
+layout serves which clock, the erratum and what a chip that moves from
+release 1.3 must redo: balance ``clk`` and ``ring_clk`` to the new model
+latencies (revision B's ``clk`` arrives 0.371 ns later at ss), time the
+chip again with the new views, make new scan patterns and plan
+metal-only changes on the new spare groups.
+
+Release run
+-----------
+
+Release run r07 starts from a clean checkout of commit 6115847, with the
+locked limits beside it and an environment of ``HOME`` (empty), ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` only, and runs::
+
+   make signoff THREADS=4 GRADE_GATESIM_JOBS=2 GRADE_SIGNOFF_ARGS=--release
+
+Its verdicts are not yet recorded.
+
+Targets
+-------
+
+The figures at 75 MHz are those of sign-off run s15 and the own checks of
+run s14, on the layouts whose DEFs release 2.0's release run r06
+recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Revision A
+     - Revision B
+   * - Setup at ss_100C_1v60, func and shift
+     - 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV; shift 25 MHz;
+       the releases' goal +0.3 ns in func
+     - +2.622 ns, +6.350 ns
+     - +2.032 ns, +7.043 ns
+   * - Hold at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - 0.05 ns uncertainty; the releases' goal +0.05 ns at ff
+     - +0.415, +0.202, +0.093 ns
+     - +0.385, +0.183, +0.096 ns
+   * - SRAM reads against the 3 ns allowance plus 0.3 ns
+     - own check
+     - 304 paths, the least 0.948 ns beyond
+     - 304 paths, the least 0.900 ns beyond
+   * - Clock-pin slew at tt
+     - at most 150 ps; the releases' goal 142.5 ps
+     - 137.6 ps
+     - 139.3 ps
+   * - Clock ``clk`` at ss: insertion, skew
+     - 2.5 ns, 250 ps (the plan's targets)
+     - 3.764 ns, 246 ps by the clock report; insertion missed
+     - 4.019 ns, 358 ps by the clock report; missed
+   * - Port budgets (iq 5.3, lo 6.7, rd 6.0, flags 5.3, ring 18 ns)
+     - from the mean clock arrival
+     - met; port skew 0.153 ns
+     - met; port skew 0.088 ns
+   * - Frozen against release 1.3: ports, pins, pin order, outline, met5
+     - unchanged
+     - pass
+     - pass
+   * - Final DEF against release 2.0's digest
+     - own check
+     - pass
+     - pass
+   * - Power at tt_025C_1v80 on the workload at 13.333 ns (estimate)
+     - none; 5 mW assumed for each SRAM
+     - 97.11 mW, of it 69.50 mW SRAMs (40 mW assumed) and 27.61 mW logic;
+       release 1.3 97.20 mW
+     - 96.96 mW, of it 69.50 mW SRAMs (40 mW assumed) and 27.46 mW logic;
+       release 1.3 99.02 mW
+   * - Static IR drop
+     - 3% per rail
+     - 0.52% (9.3 mV)
+     - 0.54% (9.8 mV)
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+   * - Gate-level reset tests, 13.333 and 12.0 ns (run v08)
+     - every run passes
+     - crossing checks pass; timing-check rule fails in 8 of 8; write
+       order 6 of 8
+     - crossing checks pass; timing-check rule fails in 8 of 8; write
+       order 7 of 8
+
+Cells, spare groups, equivalence and the bench are release 2.0's.
+
+Open points
+-----------
+
+Release 2.1 keeps release 2.0's open points: the clock tree misses the
+plan's insertion delay in both revisions and its skew in revision B, and
+equivalence leaves 660 (A) and 663 (B) compare points to random cycles.
+The gate-level reset test fails its timing-check rule on these layouts as
+on releases 1.1 and 1.2, with every crossing check passing, and the write
+order test fails 3 of 16 runs at 12.0 ns with one ``ring_clk`` phase, on
+sweep D's rule that a write pushed at a ring reset is never carried out
+(run v08). A chip that moves from release 1.3 must balance its clocks
+again, time again, make new scan patterns and use the new spare groups
+(*aclr_sem integration*, section Release 2.1).
+
 
 Release 2.0
 ===========

@@ -447,3 +447,14 @@ ideal. Area is the standard-cell area without macros.
      -
      -
      - `i01 <i01-ci-time.rst>`_
+   * - v08
+     - 6115847
+     - gate-level reset and write order tests of release 2.0's layouts at
+       13.333 and 12.0 ns, 32 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - `v08 <v08-gate-reset-grade.rst>`_
