@@ -405,8 +405,11 @@ module tb_gate_reset;
     end
   endfunction
 
+  longint clk_edge_count = 0;
+
   always @(posedge clk) begin
     clk_edge_ps = now_ps();
+    clk_edge_count++;
   end
 
   always @(posedge ring_clk) begin
@@ -950,6 +953,21 @@ module tb_gate_reset;
             dut.\u_ring.u_request_fifo.rd_count[0]$_DFFE_PN0P_ .Q};
   endfunction
 
+  // Every request that the register side takes, by the clk edge that takes it, so that a sweep D case in which
+  // CH_RANGE[1] is written can report that edge's place after the ring reset (the specification lets a waiting
+  // write be carried out if the clk domain takes it within three clk edges of the reset)
+  longint d_take_edges [$];
+  longint d_reset_edge = 0;
+  longint d_reset_ps = 0;
+
+  bit     d_collect = 0;
+
+  always @(posedge dut.\u_regs.state[0]$_DFFE_PN0P_ .Q) begin
+    if (d_collect) begin
+      d_take_edges.push_back(clk_edge_count);
+    end
+  end
+
   function automatic string register_state(int tag, logic [31:0] old_value, logic [31:0] new_value);
     if (!outcome_data.exists(tag)) begin
       return "no readback";
@@ -973,9 +991,15 @@ module tb_gate_reset;
     string       test;
     start_case();
     push_edge = d_test_header + 2;
+    d_take_edges.delete();
+    d_collect = 1;
     if (reset_on) begin
+      d_reset_ps = case_ps + push_edge * RING_PS + offset_ps;
       fork
-        fall_ring_reset_at(case_ps + push_edge * RING_PS + offset_ps);
+        begin
+          fall_ring_reset_at(d_reset_ps);
+          d_reset_edge = clk_edge_count;
+        end
       join_none
     end else if (d_watch) begin
       fork
@@ -1005,6 +1029,7 @@ module tb_gate_reset;
     // Release, then read every register back from the first edge that the stop takes
     wait_edge(push_edge + 8);
     wait_ps(10000);
+    d_collect = 0;
     if (reset_on) begin
       if (ring_rst_n !== 1'b0) begin
         fail("ring_rst_n did not fall before its release");
@@ -1045,6 +1070,20 @@ module tb_gate_reset;
       end
       d_others += (others > 0);
       d_skipped += (victim == "old" && test == "new");
+      if (test == "new") begin
+        // Takes up to the reset's release, counted in clk edges from the reset at the pin (1 is the first edge after it)
+        string takes = "";
+        int    earlier = 0;
+        foreach (d_take_edges[i]) begin
+          if (d_take_edges[i] > d_reset_edge) begin
+            takes = {takes, takes == "" ? "" : ", ", $sformatf("%0d", d_take_edges[i] - d_reset_edge)};
+          end else begin
+            earlier++;
+          end
+        end
+        $display("gate reset: sweep D, case %0d with ring_rst_n at offset %s ns wrote CH_RANGE[1]; %0d requests taken before the reset, then at clk edges %s after it",
+                 cases, ns(offset_ps), earlier, takes == "" ? "none" : takes);
+      end
     end
   endtask
 
