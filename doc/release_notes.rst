@@ -163,8 +163,9 @@ equivalence leaves 660 (A) and 663 (B) compare points to random cycles.
 The gate-level reset test fails its timing-check rule on these layouts as
 on releases 1.1 and 1.2, with every crossing check passing, and the write
 order test fails 3 of 16 runs at 12.0 ns with one ``ring_clk`` phase, on
-sweep D's rule that a write pushed at a ring reset is never carried out
-(run v08). A chip that moves from release 1.3 must balance its clocks
+sweep D's rule that a write pushed at a ring reset is never carried out,
+though each such write was taken within the three ``clk`` edges that the
+specification allows (run v08). A chip that moves from release 1.3 must balance its clocks
 again, time again, make new scan patterns and use the new spare groups
 (*aclr_sem integration*, section Release 2.1).
 

@@ -134,9 +134,30 @@ steps before it. At this phase the register side takes SPAN[0] from entry
 the ``clk`` side after it has taken entry 0, and the write in entry 1 is
 carried out. The specification (section Clocks, resets and modes) lets
 a write waiting in the request FIFO be carried out if the ``clk`` domain
-takes it within three ``clk`` edges of the reset. The bench does not log
-when entry 1 is taken, so the test does not show that these writes fall
-within those three edges; the runs are listed as failing.
+takes it within three ``clk`` edges of the reset. The bench of commit 6115847 did not log
+when entry 1 is taken. A line added afterwards (commit 58a956e) reports,
+for each sweep D case that writes CH_RANGE[1], the ``clk`` edges at which
+the register side took requests after the reset fell at the pin. Sweep D
+alone, run again with it by grade/gatesim/run_reset.sh ``+sweeps=d`` at
+12.0 ns and the 10 ns phase, gave the same counts (8, 33, 29 and, for B
+at ss, 0). Every such case reports one of two lines::
+
+   sweep D, case 686 with ring_rst_n at offset 13.166 ns wrote CH_RANGE[1];
+     8 requests taken before the reset, then at clk edges 1, 3 after it
+   sweep D, case 43 with ring_rst_n at offset 14.492 ns wrote CH_RANGE[1];
+     9 requests taken before the reset, then at clk edges 2 after it
+
+the first in all 8 cases of A at ss, 8 of A's 33 at ff and 17 of B's 29
+at ff, the second in the rest. Entry 0 is the ninth request of the case,
+so either entry 0 is taken at the first edge after the reset and
+CH_RANGE[1] at the third, or entry 0 before the reset and CH_RANGE[1] at
+the second. Each write of CH_RANGE[1] is thus carried out
+within the three ``clk`` edges that the specification allows. The test's
+rule, which expects CH_RANGE[1] never to be written, assumes that the
+reset reaches the ``clk`` side before entry 0 is taken; it holds at
+13.333 ns and at the other two phases, and not for the sweep's latest
+resets at this phase. The rule is kept as it is and the three runs are
+listed as failing.
 
 What stays open
 ===============
@@ -145,6 +166,6 @@ The gate-level reset test fails its timing-check rule on release 2.0's
 layouts as on releases 1.1 and 1.2, in all 16 runs, with every crossing
 check passing; the test and its rule are kept as they are. The write order
 test fails 3 of 16 runs at 12.0 ns on sweep D's CH_RANGE[1] rule for
-resets that fall after entry 0 is taken; it is not shown whether those
-writes keep the specification's three ``clk`` edges. Both are in the
-pending row gate_reset.
+resets that fall after entry 0 is taken, where each write is carried out
+within the three ``clk`` edges that the specification allows. Both are in
+the pending row gate_reset.
