@@ -20,11 +20,13 @@ listed in *Runs*.
 Release 2.1
 ===========
 
-Release 2.1 is release 2.0's two layouts, unchanged, signed off at the
+Release 2.1 is tagged ``v2.1`` and is signed off in both revisions. It
+is release 2.0's two layouts, unchanged, signed off at the
 specification's 75 MHz (``clk`` at 13.333 ns). It supersedes releases 1.0
 to 1.3 for the 75 MHz part, and release 2.0 stays the 83.3 MHz grade.
 Its design files are those of commit 6115847, on which the release run
-r07 ran.
+r07 ran. Later commits change documents, run records and a log line of
+the gate-level bench.
 
 Changes
 -------
@@ -76,13 +78,27 @@ metal-only changes on the new spare groups.
 Release run
 -----------
 
-Release run r07 starts from a clean checkout of commit 6115847, with the
+Release run r07 started from a clean checkout of commit 6115847, with the
 locked limits beside it and an environment of ``HOME`` (empty), ``PATH``,
-``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` only, and runs::
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` only. It ran::
 
    make signoff THREADS=4 GRADE_GATESIM_JOBS=2 GRADE_SIGNOFF_ARGS=--release
 
-Its verdicts are not yet recorded.
+It rebuilt releases 1.0 to 1.3 and release 2.0's layouts from scratch,
+their final DEFs byte-identical to those of run r06, and ended after
+194 minutes with::
+
+   SIGNOFF PASS aclr_sem_75mhz: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS aclr_sem_75mhz_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS aclr_sem_83mhz: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS aclr_sem_83mhz_revb: 31 passed; not applicable: rebuilt, levels, faults
+   make signoff: failed: grade-checks-75mhz-a grade-checks-75mhz-b grade-checks-a grade-checks-b grade-gatesim
+
+The record and lock checks passed, and the figures equal runs s15 and
+s13. Of the own checks, the clock report fails in each of the four
+``grade-checks`` targets, as in every release, and the gate-level reset
+tests fail as in run v08 (19 of 32 runs, each verdict equal to v08's);
+every other own check passed. Run r07's record has the rest.
 
 Targets
 -------

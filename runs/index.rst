@@ -458,3 +458,14 @@ ideal. Area is the standard-cell area without macros.
      -
      -
      - `v08 <v08-gate-reset-grade.rst>`_
+   * - r07
+     - 6115847
+     - release 2.1 by ``make signoff``: both revisions at 75 and 83.3 MHz
+       with ``--release``, every own check
+     - +2.622 (A), +2.032 (B) func at 75 MHz
+     - 0
+     - +0.093 (A), +0.096 (B) (ff)
+     -
+     - 0
+     - 629,364 (A), 623,145 (B)
+     - `r07 <r07-release-2.1.rst>`_
