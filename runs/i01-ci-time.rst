@@ -103,3 +103,10 @@ testbench (``verify``) is now the largest share.
 The repository's continuous integration then passed on commit 54f1484,
 which differs from 1c8ef12 only in a run record, in 754 s (12.6
 minutes), within the 20-minute bound. That run reports only its total.
+
+Last: commit 4d4aca1
+====================
+
+``sh .ci/run`` on a fresh clone of commit 4d4aca1 (release 2.1's
+documents), with an empty ``HOME`` and the machine otherwise idle, ended
+``ci: every check passed`` after 785 s (13.1 minutes).
