@@ -62,10 +62,9 @@ resets and modes). For your chip:
   ``ring_clk`` edge after ``rst_n`` fell, and a write that waits in the
   request FIFO when ``ring_rst_n`` falls may still be carried out
   (*aclr_sem interface*, section Resets).
-- A ``ring_rst_n`` fall within the setup time of a ``ring_clk`` edge can
-  change ``ring_out_data`` in the cycle in which ``ring_out_valid`` falls
-  (both releases). The next stop must qualify the data with
-  ``ring_out_valid``.
+- ``ring_out_data`` can change at any ``ring_clk`` edge at which
+  ``ring_out_valid`` is low, during ``ring_rst_n`` too (both releases).
+  The next stop must qualify the data with ``ring_out_valid``.
 - For gate-level simulation of the chip, ``make eco-ring-sdf`` writes
   delay files of both releases' layouts at ss_100C_1v60 and ff_n40C_1v95
   (build/eco/ring_reset/gatesim/, ``r11`` for release 1.1 of revision A,

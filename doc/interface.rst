@@ -271,14 +271,13 @@ and insertion multiplexer into the stop's single stage register, with
 about 21 ns left on the 40 ns ring clock.
 
 Only ``lo_req``, ``rd_valid``, the flags, ``ring_out_valid`` and
-``ring_out_first`` are reset. Data, index and span outputs keep their
-value, so an asynchronous reset withdraws a valid signal but never changes
-data that a consumer is sampling. The one exception is a ``ring_rst_n``
-fall within the setup time of a ``ring_clk`` edge, which can change
-``ring_out_data`` in the cycle in which ``ring_out_valid`` falls, because
-it also stops the ring stop's clock gate. Data outputs are unknown until their
-first load. ``scan_out`` is tied to 0 in the RTL and is driven by the scan
-chains after their insertion.
+``ring_out_first`` are reset. ``lo_span``, ``rd_data`` and ``rd_index``
+keep their value through ``rst_n``, so an asynchronous reset withdraws a
+valid signal but never changes data that a consumer is sampling.
+``ring_out_data`` can change at any ``ring_clk`` edge at which
+``ring_out_valid`` is low, during ``ring_rst_n`` too. Data outputs are
+unknown until their first load. ``scan_out`` is tied to 0 in the RTL and
+is driven by the scan chains after their insertion.
 
 
 Samples
@@ -719,7 +718,8 @@ stays set.
        enabled i < j)
    * - 4
      - START_BUSY
-     - START arrives while busy (any phase but idle). START is ignored.
+     - START arrives while busy (any phase but idle). START is ignored,
+       and the channel and segment checks are not made.
    * - 5
      - OVERRUN
      - a sample overwrote a history word before it was read
@@ -729,9 +729,9 @@ stays set.
        and made again.
 
 A channel covers points max(0, C - H) to min(2047, C + H). Each failing
-check of a refused START sets its own bit. A refused START changes nothing
-else. The block stays idle, and done, ``flag_limit_fail`` and the results
-keep their values.
+check of a START that arrives while idle sets its own bit. A refused
+START changes nothing else. The block stays idle, and done,
+``flag_limit_fail`` and the results keep their values.
 
 
 Sweep sequence

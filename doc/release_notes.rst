@@ -1135,9 +1135,10 @@ The following points hold for release 1.0 and every later release.
   the sign-off command's equivalence check leaves to random cycles.
 - The LEF abstract gives the L as an ``OVERLAP`` polygon, which a tool
   reads only if the chip's technology LEF defines that layer.
-- Mutant 29 (a saturation of the last butterfly stage that no input can
-  reach) survives without a proof. Mutants 13 and 108 are caught only by
-  the unit tests, because the top-level bench sees only the ports.
+- Mutant 29 (the saturation of the last stage's rotated imaginary sum,
+  which no input can reach) survives without a proof. Mutants 13 and 108
+  are caught only by the unit tests, because the top-level bench sees only
+  the ports.
 - Revision B's strip is built to the stated assumption that 47% governs
   (229 um, rather than a tenth of the free area, 123 um). See *aclr_sem
   integration*, section Revisions.

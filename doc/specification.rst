@@ -387,7 +387,10 @@ A frame is eligible if its first sample (k N/2) was written while
 count_enable was high. count_enable rises once the matching LO
 acknowledge for the span has been received and the clear pass has ended.
 It falls when the span's last frame has been issued, before the next
-request.
+request. A frame counts if its first sample is on the pins at least two
+cycles after the first cycle in which ``lo_ack`` is high with the
+matching ``lo_ack_span``, and at least 514 cycles after the block enters
+phase 1.
 Only eligible frames enter the FFT. The first SETTLE eligible frames of a
 span are transformed and discarded, and the next 2\ :sup:`AVG` are
 accumulated. The span then ends, the framer is disarmed and later samples
@@ -488,9 +491,9 @@ Points p = 0 to 2047 are read in order, 3 cycles per point.
 
 The FMA rounds to nearest even. Inputs with a biased exponent of 0 are
 taken as zero. A result below the smallest normal is flushed to zero with
-the sign of the exact result (+0 for an exact zero sum), and a result above
-the largest finite value becomes infinity. Inputs with a biased exponent of
-255 do not occur.
+the sign of the exact result (+0 for an exact zero sum), and a result
+whose rounded value is above the largest finite value becomes infinity.
+Inputs with a biased exponent of 255 do not occur.
 
 Channel c (c < NCH, NCH <= 5) has center C (11 bits), half-width H (11
 bits) and step Z (16 bits, unsigned Q8.8). It covers points
