@@ -493,7 +493,8 @@ The FMA rounds to nearest even. Inputs with a biased exponent of 0 are
 taken as zero. A result below the smallest normal is flushed to zero with
 the sign of the exact result (+0 for an exact zero sum), and a result
 whose rounded value is above the largest finite value becomes infinity.
-Inputs with a biased exponent of 255 do not occur.
+An infinite accumulator stays infinite with its sign. Trace values and
+weights never have a biased exponent of 255.
 
 Channel c (c < NCH, NCH <= 5) has center C (11 bits), half-width H (11
 bits) and step Z (16 bits, unsigned Q8.8). It covers points

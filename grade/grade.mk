@@ -245,9 +245,9 @@ OWN_CHECKS := $(GRADE_OWN_CHECKS)
   compare-pins-grade-a-test
 grade-rtl-files: $(RTL_FILES)
 
-# The grade's copy of release 1.2's sources, which the releases' make patches from release 1.0's; a patch of the
-# grade's own would go on top
-GRADE_RTL_PATCH := $(wildcard grade/rtl.patch)
+# The grade's copy of release 1.2's sources, which the releases' make patches from release 1.0's, with the grade's own
+# patch on top: the FMA keeps an infinite addend
+GRADE_RTL_PATCH := grade/rtl.patch
 $(GRADE_STAMPS)/rtl.sum: FORCE
 	$(MAKE) GRADE= REVISION=A BUILD=build/flow eco-order-rtl
 	$(call content_sum,$(addprefix $(GRADE_SOURCE_RTL)/,$(GRADE_RTL_NAMES)) $(GRADE_RTL_PATCH))
@@ -255,7 +255,7 @@ $(RTL_FILES) &: $(GRADE_STAMPS)/rtl.sum
 	rm -rf $(GRADE_BUILD)/rtl
 	mkdir -p $(GRADE_BUILD)/rtl
 	cp $(addprefix $(GRADE_SOURCE_RTL)/,$(GRADE_RTL_NAMES)) $(GRADE_BUILD)/rtl/
-	$(if $(GRADE_RTL_PATCH),patch --no-backup-if-mismatch -s -p1 -d $(GRADE_BUILD)/rtl < $(GRADE_RTL_PATCH))
+	patch --no-backup-if-mismatch -s -p1 -d $(GRADE_BUILD)/rtl < $(GRADE_RTL_PATCH)
 	touch $(RTL_FILES)
 $(STAMPS)/synth.sum: $(RTL_FILES)
 

@@ -262,6 +262,12 @@ def fp32_add(a, b):
 
 
 def fp32_fma_daz(a, b, c):
+    # Keep an overflowed accumulator, an infinite addend plus a finite product
+    _, exponent_c, fraction_c = fp32_fields(c)
+    if exponent_c == 255 and fraction_c == 0 and all(fp32_fields(bits)[1] != 255
+                                                     for bits in (a, b)):
+        return c
+
     operands = []
     for bits in (a, b, c):
         sign, exponent, _ = fp32_fields(bits)

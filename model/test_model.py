@@ -311,6 +311,72 @@ def check_fma():
     report("FMA DAZ, FTZ, zero and overflow rules", passed)
 
 
+def fma_or_error(a, b, c):
+    try:
+        return model.fp32_fma_daz(a, b, c)
+    except ValueError:
+        return None
+
+
+def check_fma_infinite_addend():
+    # Products at the overflow point, past it, zero, tiny and ordinary
+    pairs = [(0x7E7FFFFF, 0x40000000), (0x7F7FFFFF, 0x3F800000), (0x7F7FFFFF, 0xBF800000),
+             (0x7F7FFFFF, 0x3F800001), (0x7F000000, 0x40000000), (0x3F800000, 0xFE967699),
+             (0x00000001, 0x7F7FFFFF), (0x80000000, 0x3F800000), (0x00800000, 0x00800000),
+             (0x3F800000, 0x3F800000)]
+    generator = random.Random(19)
+    pairs += [(random_fp32(generator, 0, 254), random_fp32(generator, 0, 254)) for _ in range(200)]
+
+    # Try both addend signs against both product signs
+    cases = 0
+    wrong = 0
+    for a, b in pairs:
+        for factor in (a, a ^ 0x80000000):
+            for c in (model.FP32_INFINITY, model.FP32_INFINITY | 0x80000000):
+                cases += 1
+                wrong += fma_or_error(factor, b, c) != c
+    report("FMA infinite addend stays infinite", wrong == 0,
+           "%d cases, %d wrong" % (cases, wrong))
+
+    # Check that NaN operands and infinite factors are still refused
+    refused = [(0x3F800000, 0x3F800000, 0x7FC00000), (0x3F800000, 0x3F800000, 0xFF800001),
+               (0x7F800000, 0x3F800000, 0x7F800000), (0x3F800000, 0xFF800000, 0),
+               (0x7FC00000, 0x3F800000, 0x3F800000)]
+    accepted = sum(fma_or_error(a, b, c) is not None for a, b, c in refused)
+    report("FMA NaN and infinite factors refused", accepted == 0,
+           "%d of %d accepted" % (accepted, len(refused)))
+
+
+def check_channel_overflow():
+    center = 700
+    cases = 0
+    wrong = 0
+    for low_value, center_value in ((16.0, 1.0), (1000.0, 3.0)):
+        for m in (0.9e38, 1.7e38, 3.0e38):
+            for sign in (0, 0x80000000):
+                # Overflow on the first point, then add -m and a zero product
+                coefficients = [0] * 256
+                coefficients[129] = 0x7E7FFFFF ^ sign
+                coefficients[128] = struct_fp32(-m / center_value) ^ sign
+                trace = [0] * 2048
+                trace[center - 1] = struct_fp32(low_value)
+                trace[center] = struct_fp32(center_value)
+                config = sweep_config(nch=1, main=0, channels=[(center, 1, 0x100)],
+                                      coefficients=coefficients)
+                result = model.SweepResult()
+                result.trace = trace
+                expected = model.FP32_INFINITY | sign
+                try:
+                    model.map_trace(config, trace, result)
+                    power = result.channel_power[0]
+                    level = result.channel_abs[0]
+                except ValueError:
+                    power = level = None
+                cases += 1
+                wrong += power != expected or level != (-32768 if sign else 32767)
+    report("overflowed channel stays infinite", wrong == 0, "%d cases, %d wrong" % (cases, wrong))
+
+
 def check_db():
     generator = random.Random(17)
     worst = 0.0
@@ -471,9 +537,11 @@ def main():
     check_fp32_conversion()
     check_fp32_add()
     check_fma()
+    check_fma_infinite_addend()
     check_db()
     check_config_rules()
     check_mapper()
+    check_channel_overflow()
     check_tone_sweep()
     check_planted_error()
     failed = [name for name, passed in results if not passed]

@@ -56,14 +56,23 @@ def round_exact(value):
     return (sign << 31) | (biased << 23) | (significand - (1 << 23)), details
 
 
+def is_infinite(bits):
+    return (bits >> 23) & 0xFF == 255 and bits & 0x7FFFFF == 0
+
+
 def fma(a, b, c):
     """RNE(a*b + c) of three FP32 words."""
-    word, _ = round_exact(decode(a) * decode(b) + decode(c))
+    word, _ = fma_details(a, b, c)
     return word
 
 
 def fma_details(a, b, c):
-    return round_exact(decode(a) * decode(b) + decode(c))
+    product = decode(a) * decode(b)
+
+    # Pass an infinite addend, decode having refused infinite factors
+    if is_infinite(c):
+        return c, {"tie": False, "flushed": False, "overflow": False, "inexact": False}
+    return round_exact(product + decode(c))
 
 
 def exponent_difference(a, b, c):

@@ -9,7 +9,8 @@ from fractions import Fraction
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from fma_golden import decode, exponent_difference, fma_details, round_exact  # noqa: E402
+from fma_golden import (POSITIVE_INFINITY, decode, exponent_difference, fma_details,  # noqa: E402
+                        round_exact)
 
 CATEGORIES = [
     "random",
@@ -25,6 +26,7 @@ CATEGORIES = [
     "underflow",
     "overflow",
     "zeros",
+    "infinite_addend",
 ]
 
 
@@ -92,6 +94,7 @@ class Generator:
         self.tie_count = 0
         self.flushed = 0
         self.overflows = 0
+        self.product_overflows = 0
 
     def add(self, category, a, b, c):
         word, details = fma_details(a, b, c)
@@ -413,6 +416,67 @@ class Generator:
             self.add("zeros", a, b, c)
             made += 1
 
+    def infinite_addend(self, count):
+        """Infinite addends, as from an overflowed accumulator, against finite products."""
+        rng = self.rng
+        largest = pack(0, 254, 0x7FFFFF)
+        overflow_point = decode(largest) + Fraction(2) ** (127 - 24)
+        # The significands 18631 * 2^9 and 1801 * 2^13 give a product halfway between the
+        # largest value and 2^128, which rounds to infinity.
+        fixed = [
+            (pack(0, 253, 0x7FFFFF), pack(0, 128, 0)),
+            (largest, pack(0, 127, 0)),
+            (largest, pack(0, 127, 1)),
+            (pack(0, 254, 0), pack(0, 128, 0)),
+            (pack(0, 254, 9539072 - (1 << 23)), pack(0, 127, 14753792 - (1 << 23))),
+            (pack(0, 127, 0), 0x7E967699),
+            (0, largest),
+            (pack(0, 0, 0x7FFFFF), largest),
+            (pack(0, 1, 0), pack(0, 1, 0)),
+        ]
+        made = 0
+        while made < count:
+            style = rng.choices(range(6), weights=[5, 30, 25, 10, 15, 15])[0]
+            if style == 0:
+                # products at and around the largest finite value
+                a, b = rng.choice(fixed)
+            elif style == 1:
+                # product a few units from the overflow point, on either side
+                a = pack(0, rng.randint(127, 254), rng.getrandbits(23))
+                b = to_fp32(overflow_point / decode(a))
+                if b is None:
+                    continue
+                b += rng.randint(-3, 3)
+                if not 1 <= (b >> 23) & 0xFF <= 254:
+                    continue
+            elif style == 2:
+                # products of any magnitude
+                a = self.random_word(zero_share=0)
+                b = self.random_word(zero_share=0)
+            elif style == 3:
+                # zero products from a factor with exponent 0
+                a = pack(0, 0, rng.getrandbits(23) if rng.random() < 0.5 else 0)
+                b = self.random_word(zero_share=0)
+                if rng.random() < 0.5:
+                    a, b = b, a
+            elif style == 4:
+                # products near and below the smallest normal
+                exponent_a = rng.randint(1, 126)
+                a = pack(0, exponent_a, rng.getrandbits(23))
+                b = pack(0, rng.randint(1, 127 - exponent_a), rng.getrandbits(23))
+            else:
+                a, b, _ = self.factor_pair()
+
+            # Set the addend sign and the product sign from the count, for balance
+            sign_c = made & 1
+            sign_product = (made >> 1) & 1
+            a = (a & 0x7FFFFFFF) | ((sign_product ^ (b >> 31)) << 31)
+            c = POSITIVE_INFINITY | (sign_c << 31)
+            if abs(decode(a) * decode(b)) >= overflow_point:
+                self.product_overflows += 1
+            self.add("infinite_addend", a, b, c)
+            made += 1
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -436,6 +500,7 @@ def main():
     generator.underflow(scaled(8000))
     generator.overflow(scaled(6000))
     generator.zeros(scaled(4000))
+    generator.infinite_addend(scaled(6000))
 
     # Shuffle so that neighbours in the pipeline differ in kind
     generator.rng.shuffle(generator.vectors)
@@ -449,6 +514,8 @@ def main():
         print(f"gen_vectors: category {index:2d} {name:18s} {generator.counts[name]:7d}")
     print(f"gen_vectors: {generator.tie_count} ties, {generator.flushed} flushed, "
           f"{generator.overflows} overflowed")
+    print(f"gen_vectors: {generator.counts['infinite_addend']} infinite addends, "
+          f"{generator.product_overflows} with a product past the overflow point")
     print(f"gen_vectors: wrote {len(generator.vectors)} vectors to {args.output}")
 
 

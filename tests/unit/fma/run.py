@@ -15,11 +15,7 @@ sys.path.insert(0, str(HERE))
 
 from gen_vectors import CATEGORIES  # noqa: E402
 
-SOURCES = [
-    ROOT / "rtl" / "aclr_fma_lzc.sv",
-    ROOT / "rtl" / "aclr_fma.sv",
-    HERE / "tb_fma.sv",
-]
+RTL_FILES = ["aclr_fma_lzc.sv", "aclr_fma.sv"]
 
 
 def run(command, log=None, **options):
@@ -39,7 +35,18 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "unit" / "fma")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scale", type=float, default=1.0)
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl",
+                        help="folder holding aclr_fma.sv and aclr_fma_lzc.sv")
     args = parser.parse_args()
+
+    # Take the FMA sources from the chosen RTL folder
+    rtl = args.rtl.resolve()
+    sources = [rtl / name for name in RTL_FILES]
+    missing = [str(source) for source in sources if not source.is_file()]
+    if missing:
+        raise SystemExit(f"fma unit test: missing {', '.join(missing)}")
+    sources.append(HERE / "tb_fma.sv")
+    print(f"fma unit test: RTL from {rtl}", flush=True)
 
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -52,7 +59,7 @@ def main():
     # Build the testbench
     run(["verilator", "--binary", "--timing", "-j", "2", "-Wall", "-Wno-fatal",
          "--top-module", "tb_fma", "--Mdir", str(build / "obj"), "-o", "tb_fma",
-         *[str(source) for source in SOURCES]],
+         *[str(source) for source in sources]],
         log=build / "verilator.log", env={**os.environ, "MAKEFLAGS": "-j2"})
 
     # Simulate and collect the verdict
