@@ -58,7 +58,7 @@ GRADE_GAP_ENV = FLOW_RESULTS=$(GRADE_BUILD)/gap_$(1) FLOW_REPORTS=$(GRADE_BUILD)
   THREADS=$(THREADS) LAYOUT_HOOK=$(LAYOUT_HOOK) TIMING_ODB=build/eco/spares/$(1)/final/$(TOP).odb \
   TIMING_SPEF=build/eco/spares/$(1)/reports/14_final.slow.spef
 grade-gap: eco-spare
-	@for rev in a b; do \
+	@set -o pipefail; for rev in a b; do \
 	  mkdir -p $(GRADE_BUILD)/gap_$$rev; \
 	  $(call GRADE_GAP_ENV,$$rev) TIMING_SDC=constraints/$(TOP)_83mhz.func.sdc TIMING_OUT=$(GRADE_BUILD)/gap_$$rev \
 	    $(LAYOUT_COMMAND) scripts/sram_read_timing.tcl > $(GRADE_BUILD)/gap_$$rev/timing.log 2>&1 \
@@ -70,7 +70,7 @@ grade-gap: eco-spare
 	    | tail -1 || true; \
 	done
 grade-sram-read-1.3: eco-spare
-	@failed=""; \
+	@set -o pipefail; failed=""; \
 	for rev in a b; do \
 	  mkdir -p $(GRADE_BUILD)/release_1.3_$$rev; \
 	  $(call GRADE_GAP_ENV,$$rev) TIMING_SDC=constraints/$(TOP).func.sdc TIMING_OUT=$(GRADE_BUILD)/release_1.3_$$rev \
@@ -89,7 +89,7 @@ SCOPE_LAYOUTS := 1.0_a:build/flow 1.0_b:build/flow_b 1.1_a:build/eco/ring_reset/
 SCOPE_CLOCKS := 75mhz:constraints/$(TOP).func.sdc 83mhz:constraints/$(TOP)_83mhz.func.sdc
 .PHONY: release-read-scope
 release-read-scope: eco-spare
-	@failed=""; \
+	@set -o pipefail; failed=""; \
 	for layout in $(SCOPE_LAYOUTS); do \
 	  name=$${layout%%:*}; folder=$${layout#*:}; \
 	  for clock in $(SCOPE_CLOCKS); do \

@@ -25,15 +25,23 @@ cases-check:
 	  { echo "cases-check: tests/cases differ from the model's output (build/cases-check/diff.txt)" >&2; exit 1; }
 	@echo "cases-check: tests/cases are the model's output"
 
-# Top-level testbench, every run, at the design's size and at 128 points
-bench:
-	bash tb/run_bench.sh
+# Top-level testbench, every run, at the design's size and at 128 points, on the RTL that ships: release 1.2's
+# sources with the grade's patch (make grade-rtl). The bench sets N in a copy of rtl/aclr_sem.sv, so the shipped top
+# must equal it.
+SHIPPED_RTL := build/grade/rtl
+SHIPPED_SOURCES = $$(for file in $(SHIPPED_RTL)/*.sv; do [ "$$(basename $$file)" = $(TOP).sv ] || echo "--source $$file"; done)
+.PHONY: shipped-top-check
+shipped-top-check: grade-rtl
+	@cmp rtl/$(TOP).sv $(SHIPPED_RTL)/$(TOP).sv || { echo "bench: the shipped top differs from rtl/$(TOP).sv" >&2; exit 1; }
 
-bench-n128:
-	bash tb/run_bench.sh -GFFT_POINTS=128
+bench: shipped-top-check
+	bash tb/run_bench.sh --build build/bench_shipped $(SHIPPED_SOURCES)
 
-bench-four-state:
-	bash tb/run_bench.sh --four-state
+bench-n128: shipped-top-check
+	bash tb/run_bench.sh -GFFT_POINTS=128 --build build/bench_shipped $(SHIPPED_SOURCES)
+
+bench-four-state: shipped-top-check
+	bash tb/run_bench.sh --four-state --build build/bench_shipped $(SHIPPED_SOURCES)
 
 # Unit tests
 unit: $(addprefix unit-,$(UNIT_TESTS))
@@ -45,8 +53,8 @@ unit-power:
 	$(PYTHON) tests/unit/power/run_power.py
 unit-accum:
 	$(PYTHON) tests/unit/accum/run_accum.py
-unit-fma:
-	$(PYTHON) tests/unit/fma/run.py
+unit-fma: grade-rtl
+	$(PYTHON) tests/unit/fma/run.py --rtl $(SHIPPED_RTL)
 unit-mapper:
 	$(PYTHON) tests/unit/mapper/run.py
 unit-ring:
@@ -63,9 +71,10 @@ MUTANT_PROOF_DIR ?= build/mutant-proofs
 mutant-proofs:
 	bash scripts/mutant_proof.sh prove $(MUTANT_PROOF_DIR)
 
-# Sign-off checks of the sources: lock, design, bench, coverage and mutants
-verify:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/verify
+# Sign-off checks of the shipped sources: lock, design, bench, coverage and mutants
+verify: grade-rtl
+	$(SIGNOFF) run signoff/$(TOP)_75mhz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/verify
 
 # Constraints and taps of the placed design, in every mode and corner
 EARLY_OUT ?= build/signoff/early
