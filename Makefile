@@ -230,6 +230,26 @@ sram-read-check: $(SRAM_READS)
 sram-read-check-test: $(SRAM_READS)
 	bash scripts/sram_read_check_test.sh $(SRAM_READS) $(CHECK_REPORTS)/sram_read_check_test
 
+# Every register that captures an SRAM's read data against the SRAM's next rising edge, on the final layout with its
+# extracted wires at ss and at ff, each corner in a session of its own; and the check's own test
+SRAM_HOLD_DIR := $(CHECK_REPORTS)/sram_hold
+SRAM_HOLD_CORNERS := slow fast
+SRAM_HOLDS := $(foreach corner,$(SRAM_HOLD_CORNERS),$(SRAM_HOLD_DIR)/$(corner)/sram_holds.tsv)
+$(SRAM_HOLD_DIR)/%/inputs.sum: FORCE
+	$(call content_sum,$(FINAL)/$(TOP).odb $(REPORTS)/14_final.$*.spef scripts/sram_hold_timing.tcl $(CHECK_FUNC_SDC) \
+	  $(FLOW_COMMON),$(LAYOUT_VERSION))
+$(SRAM_HOLD_DIR)/%/sram_holds.tsv: $(SRAM_HOLD_DIR)/%/inputs.sum
+	$(LAYOUT_ENV) TIMING_ODB=$(FINAL)/$(TOP).odb TIMING_SPEF=$(REPORTS)/14_final.$*.spef TIMING_SDC=$(CHECK_FUNC_SDC) \
+	  TIMING_CORNER=$* TIMING_OUT=$(SRAM_HOLD_DIR)/$* $(LAYOUT_COMMAND) scripts/sram_hold_timing.tcl \
+	  > $(SRAM_HOLD_DIR)/$*/timing.log 2>&1 || { tail -5 $(SRAM_HOLD_DIR)/$*/timing.log; rm -f $@; exit 1; }
+
+.PHONY: sram-hold-check sram-hold-check-test
+sram-hold-check: $(SRAM_HOLDS)
+	python3 scripts/sram_hold_check.py $(SRAM_HOLDS) --out $(CHECK_REPORTS)/sram_hold_check.txt
+
+sram-hold-check-test: $(SRAM_HOLDS)
+	bash scripts/sram_hold_check_test.sh $(CHECK_REPORTS)/sram_hold_check_test $(SRAM_HOLDS)
+
 # Equivalence of the last netlist through global placement, after scan stitching, with the RTL
 $(RESULTS)/7_scan_stitch.v: $(RESULTS)/7_scan_stitch.odb flow/write_netlist.tcl
 	$(call run_stage,7_scan_stitch_netlist,$(LAYOUT_ENV) NETLIST_STAGE=7_scan_stitch $(LAYOUT_COMMAND) flow/write_netlist.tcl)

@@ -610,6 +610,21 @@ delay of up to 3 ns, which still leaves about 3 ns, and registers read data
 at once with at most a multiplexer (about 1.2 ns at ss) in front of the
 register.
 
+The data change just after the rising edge at the macro's clock pin, and
+the model has no arc from that edge, so sign-off times hold from the
+falling edge alone. A register that captures read data must therefore be
+clocked before the macro. At ss and at ff with OCV, the latest arrival of
+its clock may exceed the earliest arrival at the macro's clock pin by at
+most t_OH - t_H - 0.05 ns, where t_OH is the macro's output hold after
+the rising edge, t_H the register's library hold time at that corner and
+0.05 ns the hold uncertainty. No characterized t_OH exists, since the
+kit's model of the macro is typical only and has no rising-edge arc, so
+t_OH = 0 is assumed. The limit also takes no credit for the delay from the
+macro's pin to the register or for the clock path that both share. The
+layout clocks each macro port after its capture registers (Clocking),
+and the SRAM read hold check (``sram-hold-check``) times every path from
+read data on the final layout against the limit.
+
 In an SDF stage built on a macro the read sits inside the stage's feedback.
 Its delay is made of memory words plus pipeline registers, so that no word
 is read and written in one cycle.
@@ -858,8 +873,10 @@ of a buffer of the same size. At ss one such stage still costs about
 west pin sets the insertion delay. The plan's targets at the slow corner
 are 250 ps of skew and 2.5 ns of insertion delay. The tree reaches about
 3.8 ns and 270 ps (run c02), so both stay open. The SRAM clock pins
-hang on buffers beside them, fed from the first distribution level and
-balanced to the registers. ``ring_clk`` enters at the north edge and
+hang on buffers beside them, fed from the first distribution level. A
+port without read data is balanced to the registers. A port with read
+data gets pads until its early arrival at ss comes 0.22 ns after the
+latest late arrival among its capture registers (Memories). ``ring_clk`` enters at the north edge and
 drives only the ring stop and the ring side of the crossing FIFOs; the
 tree builder makes its tree.
 
@@ -1244,3 +1261,23 @@ follows (runs f01 and f02):
   reasons; budgets count from the mean arrival at the registers.
 - RTL. Not changed: after the changes above every class closed with the
   releases' margins.
+
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of both revisions by the grade's flow, for
+the specification's 75 MHz. Four things differ from release 2.0:
+
+- RTL. Release 1.2's with the FMA's infinite-addend path
+  (grade/rtl.patch), so that an overflowed channel accumulator stays
+  infinite (Segment mapper).
+- Clock tree. Each SRAM port with read data is clocked after the
+  registers that capture them (Memories, Clocking). The read paths then
+  keep the read allowance at 13.333 ns but not at 12.0 ns, so the
+  83.3 MHz grade stays release 2.0.
+- Layout constraints. The releases' constraints with ``clk`` at
+  13.333 ns and every SRAM read arc assigned 3 ns
+  (constraints/aclr_sem.layout.sdc). Synthesis keeps 12.0 ns.
+- Global routing. Revision A's overflow on met2 near the twiddle ROMs of
+  FFT stage 5 is counted against the adjusted capacity, with free tracks
+  left (GRT-9010), so up to 40 such tracks go on to detailed routing.

@@ -543,6 +543,86 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
   if {$added == 0} break
   estimate_parasitics -placement
 }
+
+# Pads whose delays add up to at least a lag with the least excess, fewest first on a tie; the three longest where
+# no set reaches it
+proc pads_for_lag {lag} {
+  set cells [lsort [dict keys $::pad_delay]]
+  set sets {}
+  foreach first $cells {
+    lappend sets [list $first]
+    foreach second $cells {
+      if {$second < $first} continue
+      lappend sets [list $first $second]
+      foreach third $cells {
+        if {$third < $second} continue
+        lappend sets [list $first $second $third]
+      }
+    }
+  }
+  set best ""
+  set best_sum 0.0
+  set longest ""
+  set longest_sum 0.0
+  foreach pads $sets {
+    set sum 0.0
+    foreach cell $pads {
+      set sum [expr {$sum + [dict get $::pad_delay $cell]}]
+    }
+    if {$sum > $longest_sum} {
+      set longest $pads
+      set longest_sum $sum
+    }
+    if {$sum < $lag} continue
+    if {$best eq "" || $sum < $best_sum - 1e-6 || (abs($sum - $best_sum) < 1e-6 && [llength $pads] < [llength $best])} {
+      set best $pads
+      set best_sum $sum
+    }
+  }
+  expr {$best eq "" ? $longest : $best}
+}
+
+# Clock each SRAM port after every register that captures its read data, since the data change just after the
+# port's rising edge. The arrivals here are the slow corner's late ones, so the port's early arrival is its late
+# one scaled by the ratio of the derates.
+if {$sram_clock_lead > 0} {
+  foreach name $sram_nets {
+    set root [driver_input $name]
+    set sink [lindex [tree_sinks [$block findNet $name]] 0]
+    set macro [file dirname $sink]
+    set port [string index [file tail $sink] end]
+    set latest ""
+    foreach path [find_timing_paths -from [get_pins $macro/dout$port*] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      set capture [get_full_name [get_property $path endpoint_clock_pin]]
+      set arrival [get_property [get_pins $capture] arrival_max_rise]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    if {$latest eq ""} {
+      puts "cts: $sink has no read data path, and stays balanced"
+      continue
+    }
+    set goal [expr {($latest + $sram_clock_lead) * $sram_clock_derate_ratio}]
+
+    # Add the set of up to three pads whose delays reach the goal with the least excess, and again while the pads as
+    # placed fall short by more than the tolerance
+    set pads 0
+    while {[set lag [expr {$goal - [mean_arrival [list $sink]]}]] > $sram_pad_tolerance} {
+      foreach cell [pads_for_lag $lag] {
+        if {[incr pads] > $sram_pad_limit} {
+          error "cts: $sink needs more than $sram_pad_limit pads to trail its capture registers"
+        }
+        pad_branch $root [list $sink] $cell
+      }
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %-36s latest capture %.3f ns, goal %.3f ns, arrival %.3f ns" $sink $latest $goal \
+      [mean_arrival [list $sink]]]
+  }
+}
+
 foreach branch $branches {
   lassign $branch clock root sinks
   puts [format "cts: branch %-48s %-8s %5d sinks, mean arrival %.3f ns" $root $clock [llength $sinks] [mean_arrival $sinks]]

@@ -136,6 +136,13 @@ set pad_cells {
 }
 set pad_rounds 8
 set pad_spacing 15.0
+# SRAM ports clocked after the registers that capture their read data, by this much at ss between the port's early
+# arrival and the latest capture register's late one (none in the releases, whose SRAM ports are balanced to the
+# registers); the ratio is that of the SDC's late and early derates
+set sram_clock_lead 0.0
+set sram_clock_derate_ratio [expr {1.05 / 0.95}]
+set sram_pad_limit 6
+set sram_pad_tolerance 0.01
 set clock_max_skew 0.15
 set skew_target 0.25
 set insertion_target 2.5

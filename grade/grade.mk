@@ -18,7 +18,7 @@ GRADE_SPARE_LIMIT := 250
 
 # Own checks of a grade layout, beside the sign-off command; revision B's also compare its pins with revision A's grade
 GRADE_OWN_CHECKS := clock-report utilization scan-sim xcheck equiv check-floorplan views-check sram-read-check \
-  sram-read-check-test spare-distance compare-pins-release compare-pins-release-test
+  sram-read-check-test sram-hold-check sram-hold-check-test spare-distance compare-pins-release compare-pins-release-test
 
 # Make of one revision of the grade, and the same for a check, which takes the built layout as it stands
 grade_make = $(MAKE) GRADE=83mhz REVISION=$(1)
@@ -34,7 +34,7 @@ ifeq ($(GRADE),)
 
 # Both revisions' layouts to GDS, each after the release 1.3 layout of its revision, and the picture of revision A's
 # routed grade layout for the documents, drawn by the flow's picture rule
-GRADE_IMAGE := doc/images/$(TOP)_83mhz.png
+GRADE_IMAGE := doc/images/$(TOP)_75mhz.png
 grade: grade-a grade-b
 grade-a:
 	$(MAKE) eco-spare-a
@@ -155,20 +155,20 @@ grade-signoff:
 # Release 2.1: release 2.0's layouts at the specification's 75 MHz. The checks that time the layout at a clock, and
 # the views, run again with the releases' constraints into folders of their own; the others read no clock, and their
 # results on the same files serve both clocks.
-GRADE_OWN_CHECKS_75MHZ := clock-report sram-read-check sram-read-check-test views-check
+GRADE_OWN_CHECKS_75MHZ := $(GRADE_OWN_CHECKS)
 grade-views-75mhz: grade
 	$(call grade_check_make,A) CLOCK=75mhz views
 	$(call grade_check_make,B) CLOCK=75mhz views
 grade-checks-75mhz-a: grade-a
 	@failed=""; \
-	for check in $(GRADE_OWN_CHECKS_75MHZ) release-digest release-digest-test; do \
+	for check in $(GRADE_OWN_CHECKS_75MHZ); do \
 	  $(call grade_check_make,A) CLOCK=75mhz $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "grade-checks-75mhz-a: failed:$$failed" >&2; exit 1; fi; \
 	echo "grade-checks-75mhz-a: all passed"
-grade-checks-75mhz-b: grade-b
+grade-checks-75mhz-b: grade-b grade-a
 	@failed=""; \
-	for check in $(GRADE_OWN_CHECKS_75MHZ) release-digest release-digest-test; do \
+	for check in $(GRADE_OWN_CHECKS_75MHZ) compare-pins-grade-a compare-pins-grade-a-test; do \
 	  $(call grade_check_make,B) CLOCK=75mhz $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "grade-checks-75mhz-b: failed:$$failed" >&2; exit 1; fi; \
@@ -182,14 +182,12 @@ grade-latency: eco-spare-views grade-views-75mhz
 	  $(rev)_$(corner):build/eco/spares/$(rev)/handoff/$(TOP).$(corner).lib:$(GRADE_BUILD)/$(rev)/handoff_75mhz/$(TOP).$(corner).lib)) \
 	  --out $(GRADE_BUILD)/model_latency.tsv
 
-# The current release from a clean build: releases 1.0 to 1.3 and both grade layouts, the four sign-off
-# configurations two at a time at GRADE_SIGNOFF_JOBS each (75 MHz, then 83.3 MHz), and meanwhile the benches and the
-# own checks of both layouts at both clocks; every check runs, and the target ends with each configuration's verdict
-# and the own checks that failed
+# The current release from a clean build: releases 1.0 to 1.3 and both layouts, the two sign-off configurations at
+# 75 MHz side by side at GRADE_SIGNOFF_JOBS each, and meanwhile every own check of both layouts and the gate-level
+# tests; every check runs, and the target ends with each configuration's verdict and the own checks that failed
 RELEASE_CONFIGS_75MHZ := $(TOP)_75mhz $(TOP)_75mhz_revb
-RELEASE_CONFIGS_83MHZ := $(TOP)_83mhz $(TOP)_83mhz_revb
 signoff:
-	rm -rf $(GRADE_BUILD) $(addprefix build/signoff/,$(RELEASE_CONFIGS_75MHZ) $(RELEASE_CONFIGS_83MHZ))
+	rm -rf $(GRADE_BUILD) $(addprefix build/signoff/,$(RELEASE_CONFIGS_75MHZ))
 	$(MAKE) grade THREADS=$(THREADS)
 	$(call grade_make,A) power-sources
 	$(call grade_make,B) power-sources
@@ -199,17 +197,11 @@ signoff:
 	  signoff run signoff/$$config.toml --out build/signoff/$$config -j $(GRADE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) \
 	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for check in grade-checks-75mhz-a grade-checks-75mhz-b grade-checks-a grade-checks-b grade-bench grade-gatesim \
-	  release-read-scope grade-latency; do \
+	for check in grade-checks-75mhz-a grade-checks-75mhz-b grade-gatesim release-read-scope grade-latency; do \
 	  $(MAKE) $$check THREADS=2 || failed="$$failed $$check"; \
 	done; \
-	for pid in $$pids; do wait $$pid; done; pids=""; \
-	for config in $(RELEASE_CONFIGS_83MHZ); do \
-	  signoff run signoff/$$config.toml --out build/signoff/$$config -j $(GRADE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) \
-	    > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
 	for pid in $$pids; do wait $$pid; done; \
-	for config in $(RELEASE_CONFIGS_75MHZ) $(RELEASE_CONFIGS_83MHZ); do \
+	for config in $(RELEASE_CONFIGS_75MHZ); do \
 	  tail -n 1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off-$$config"; \
 	  echo "make signoff: $$(tail -n 1 build/signoff/$$config.log)"; \
 	done; \

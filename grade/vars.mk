@@ -10,7 +10,7 @@ CONSTRAINTS := constraints/$(TOP)_83mhz
 GRADE_RELEASE_DEF := build/eco/spares/$(GRADE_REV)/final/$(TOP).def
 GRADE_FLOORPLAN_DEF := grade/floorplan_$(GRADE_REV).def
 GRADE_LAYOUT_ENV = FLOW_REVISION=$(REVISION) FLOW_GRADE_SETTINGS=grade/settings.tcl FLOW_FLOORPLAN_DEF=$(GRADE_FLOORPLAN_DEF)
-GRADE_FLOW_COMMON := grade/settings.tcl constraints/$(TOP)_83mhz.layout.sdc $(GRADE_FLOORPLAN_DEF)
+GRADE_FLOW_COMMON := grade/settings.tcl constraints/$(TOP).layout.sdc constraints/$(TOP).func.sdc $(GRADE_FLOORPLAN_DEF)
 CTS_INPUT := 8_spares
 # No flip-flop with an enable pin: its scan twin's setup at ss (about 0.95 ns) took the SRAM reads past their allowance
 grade_empty :=

@@ -1,12 +1,13 @@
-# aclr_sem release 2.1, revision A: release 2.0's layout of revision A (the 83.3 MHz grade's, unchanged) signed
-# off at the specification's 75 MHz, clk at 13.333 ns, with the releases' functional and scan-shift constraints; the
-# files are those of aclr_sem_83mhz, and the layout's supply feed points are the grade's
+# aclr_sem release 2.2, revision A: the layout of revision A by the 83.3 MHz grade's flow, with the FMA's
+# infinite-addend patch and the SRAM ports clocked after their capture registers, signed off at the specification's
+# 75 MHz, clk at 13.333 ns, with the releases' functional and scan-shift constraints; the layout's supply feed points
+# are those of aclr_sem_83mhz
 
 include = ["signoff/aclr_sem_75mhz.limits.toml", "signoff/aclr_sem_83mhz.power.toml"]
 design = "grade/design_75mhz.json"
 patience = 4
 
-# The grade's synthesis of release 1.2's RTL, and its layout
+# The synthesis of release 1.2's RTL with the grade's patch, and its layout
 [files]
 synth = "build/grade/a/results/1_synth.v"
 def = "build/grade/a/final/aclr_sem.def"
