@@ -4,11 +4,10 @@ aclr_sem integration
 
 aclr_sem is a hard block with an L-shaped outline. The trigger and
 timestamp block sits in its north-east notch. The block is delivered in
-two revisions, at 75 MHz (release 2.1, section Release 2.1, which
-supersedes releases 1.0 to 1.3) and at 83.3 MHz (release 2.0, section
-Release 2.0); both releases are the same two layouts. Its function,
-ports and registers are given in *aclr_sem specification* and *aclr_sem
-interface*.
+two revisions, at 75 MHz (release 2.2, section Release 2.2) and at
+83.3 MHz (release 2.0, section Release 2.0). Releases 1.0 to 2.1 carry the
+errata listed under release 2.2. Its function, ports and registers are
+given in *aclr_sem specification* and *aclr_sem interface*.
 
 
 Revisions
@@ -228,6 +227,36 @@ What differs for your chip:
 - Hold at the fast corner: +0.093 ns in revision A and +0.096 ns in B
   inside the block; the models' earliest ``clk`` register is the bound for
   your side, as in Clocks and resets.
+
+
+Release 2.2: the 75 MHz part
+============================
+
+Release 2.2 is a new layout of both revisions at 75 MHz in release 1.3's
+outlines, signal pins, pin order and met5 straps, as the frozen checks of
+both configurations show (run s17). ``make grade-views-75mhz`` writes its
+views to build/grade/a/handoff_75mhz and b/handoff_75mhz. For your chip:
+
+- Function. An overflowed channel accumulator stays infinite with its
+  sign, so CH_POWER reads 0x7f800000 or 0xff800000 and the channel's dB
+  value 32767 or -32768. Earlier releases can return a finite value
+  there.
+- SRAM clocks. Each SRAM port with read data is clocked after its capture
+  registers, inside the block. The ports' timing is unchanged.
+- Replace every view: GDS, LEF, netlist, SPEF, timing models, SDC and the
+  pin table. Balance ``clk`` and ``ring_clk`` to the new model latencies
+  (``make grade-latency`` compares them with release 1.3's), time the
+  chip again, make new scan patterns and plan metal-only changes on
+  release 2.2's spare groups.
+- Power and IR drop at 75 MHz are in the release notes' table.
+
+Errata of releases 1.0 to 2.1
+-----------------------------
+
+Both faults are described in the release notes, section Release 2.2. A
+chip that keeps an earlier release must treat an infinite CH_POWER as
+unreliable, and accept that reads of the SRAMs have no timed hold margin
+against the SRAMs' rising edge.
 
 
 Release 2.1: the 75 MHz part on release 2.0's layouts

@@ -7,15 +7,125 @@ full L-shaped outline, and revision B has its south edge moved north by
 229 um. Release 1.0 is the first layout of both revisions, and releases
 1.1 to 1.3 are ECOs on the routed layouts of the release before them.
 Release 2.0 is the 83.3 MHz grade: a new layout of both revisions in
-release 1.3's outlines and pins. Release 2.1 signs off the same layouts at
-75 MHz and supersedes releases 1.0 to 1.3, whose SRAM read paths miss the
-specification's read allowance (the erratum under each). Each
-release is tagged, and each revision of it is signed off by a release run
-of the sign-off command from a clean checkout with the locked limits beside
-it. A revision is signed off when its release run ends ``SIGNOFF PASS``.
+release 1.3's outlines and pins, which release 2.1 signed off at 75 MHz.
+Release 2.2 is a new layout of both revisions at 75 MHz that mends the
+FMA's infinite addend and clocks each SRAM port after the registers that
+capture its read data. Each release is tagged, and each revision of it is
+signed off by a release run of the sign-off command from a clean checkout
+with the locked limits beside it. A revision is signed off when its
+release run ends ``SIGNOFF PASS``.
 
 Every figure below names the run that gave it. The records of the runs are
 listed in *Runs*.
+
+Release 2.2
+===========
+
+Release 2.2 is a new layout of both revisions for the specification's
+75 MHz. It is not signed off and not tagged: revision A misses the SRAM
+read allowance on three paths, and no sign-off run has finished on the
+final layouts (runs s16 and s17).
+
+Changes
+-------
+
+- RTL. The FMA keeps an infinite addend (grade/rtl.patch on release 1.2's
+  RTL, which rtl/ keeps as release 1.0's). An overflowed channel
+  accumulator now stays infinite with its sign, where it could come back
+  finite, for example FMA(1.0, -1.0e38, +inf) gave about 2.4e38. The
+  reference model, the FMA unit test (a new category of 6,000 infinite
+  addends, 1,129 of which fail on release 1.0's FMA) and the model's
+  tests cover it.
+- A new own check, ``sram-hold-check``, times every path from an SRAM's
+  read data on the final layout at ss and ff with OCV: the capture
+  register's latest clock arrival may trail the SRAM clock pin's earliest
+  arrival by at most 0 - t_H - 0.05 ns (*aclr_sem specification*,
+  section Memories). Its test fails on each broken copy of the tables.
+- Clock tree. Each SRAM port with read data gets pads until its early
+  arrival at ss comes 0.22 ns after the latest late arrival among its
+  capture registers, and the tree builder aims at 0.20 ns of clock-pin
+  slew at ss.
+- Layout. Timed at 13.333 ns (constraints/aclr_sem.layout.sdc, with the
+  SRAM read allowance), synthesized at 12.0 ns as release 2.0, with up to
+  40 tracks of global routing overflow against the adjusted met2 capacity
+  let through to detailed routing. Run s16 gives the tries that led here.
+- ``make signoff`` signs off the two 75 MHz configurations only, with
+  every own check at 75 MHz. Release 2.0's own ``make grade-signoff``
+  and release 2.1's digest check (``release-digest``) stay in the tree
+  for their commits, d005e04 and 6115847.
+- Continuous integration now runs the testbench, coverage, mutants and
+  the N = 128 testbench on the shipped sources (build/grade/rtl), and the
+  release 1.3 read allowance rule keeps the check's exit status through
+  its pipe.
+
+Targets
+-------
+
+The figures are those of run s16's last try, from the own checks' scripts
+run on the final layouts; sign-off's own figures for these layouts are
+not available yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision A
+     - Revision B
+   * - SRAM read hold check at ss and ff (least spare)
+     - +0.317 ns, +0.057 ns
+     - +0.330 ns, +0.045 ns
+   * - SRAM reads against the 3 ns allowance plus 0.3 ns
+     - 3 of 304 paths miss, by up to 0.082 ns
+     - all 304 pass, the least 0.029 ns beyond
+   * - Setup in func at ss, typical SRAM model
+     - +1.255 ns
+     - +1.813 ns
+   * - Detailed routing violations
+     - 0
+     - 0
+
+Open points
+-----------
+
+- Revision A misses the SRAM read allowance (above). Its cause is the
+  step of the pads on ``u_trace1``'s port 1, 0.085 ns over the goal.
+- No sign-off run and no release run has finished on the final layouts.
+  Revision A's previous layout failed sign-off on clock-pin slew (run
+  s17).
+- The gate-level reset tests, the clock report and the hand-off views
+  have not been run on the final layouts.
+- Release 2.0's open points stand for the rest.
+
+Errata of releases 1.0 to 2.1
+-----------------------------
+
+Every release before 2.2 has both faults that release 2.2 mends. Their
+layouts are not changed.
+
+- The FMA turns an infinite channel accumulator finite again when a later
+  product of that channel is finite and large (all releases, same RTL).
+- Registers that capture SRAM read data may be clocked after the SRAM's
+  rising edge, after which the data may change. The read hold check
+  fails on every released layout (run s16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Revision A
+     - Revision B
+   * - Releases 1.0 to 1.3
+     - 403 of 608 paths; -0.316 ns at ss, -0.173 ns at ff
+     - 344 of 608 paths; -0.299 ns at ss, -0.141 ns at ff
+   * - Releases 2.0 and 2.1
+     - 607 of 608 paths; -0.327 ns at ss, -0.172 ns at ff
+     - 603 of 608 paths; -0.315 ns at ss, -0.171 ns at ff
+
+The check assumes that read data change at the SRAM clock pin's rising
+edge (no output hold characterized) and gives no credit for the path to
+the register or for the shared clock path, so the true margin is larger
+by amounts that no model of this kit gives.
+
 
 Release 2.1
 ===========

@@ -1,6 +1,6 @@
-=============================================================
+==============================================================
 f03: SRAM read allowance of the layouts of releases 1.0 to 1.3
-=============================================================
+==============================================================
 
 Run f01 found that release 1.3's layouts miss the specification's 3 ns
 SRAM read allowance with its 0.3 ns margin at their own 13.333 ns. This

@@ -469,3 +469,24 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 629,364 (A), 623,145 (B)
      - `r07 <r07-release-2.1.rst>`_
+   * - s16
+     - working tree
+     - release 2.2's layouts, eight tries of A and five of B; the SRAM read
+       hold check on every released layout
+     - +1.255 (A), +1.813 (B) func, typical SRAM model
+     - 0
+     - read hold check +0.057 (A), +0.045 (B) at ff
+     - 15 (A), 3 (B)
+     - 0
+     -
+     - `s16 <s16-release-2.2-layout.rst>`_
+   * - s17
+     - working tree
+     - sign-off of revision A from s16's sixth try
+     - +1.426 func
+     - 0
+     - +0.099 (ff)
+     -
+     - 0
+     -
+     - `s17 <s17-signoff-75mhz-try6.rst>`_
