@@ -489,6 +489,9 @@ proc pad_branch {root sinks cell} {
   set location [clear_of_macros [expr {$x + $dx / $length * $offset}] [expr {$y + $dy / $length * $offset}]]
   insert_buffer -buffer_cell $cell -load_pins [list $root] -location $location \
     -buffer_name clk_pad_$::pad_count -net_name clk_pad_out_$::pad_count
+  # The new pad, which now drives the root
+  set net [[[$::block findInst $inst_name] findITerm $pin] getNet]
+  lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }] 0
 }
 
 # The target of each clock is its latest branch
@@ -609,17 +612,50 @@ if {$sram_clock_lead > 0} {
     # Add the set of up to three pads whose delays reach the goal with the least excess, and again while the pads as
     # placed fall short by more than the tolerance
     set pads 0
+    set port_pads {}
     while {[set lag [expr {$goal - [mean_arrival [list $sink]]}]] > $sram_pad_tolerance} {
       foreach cell [pads_for_lag $lag] {
         if {[incr pads] > $sram_pad_limit} {
           error "cts: $sink needs more than $sram_pad_limit pads to trail its capture registers"
         }
-        pad_branch $root [list $sink] $cell
+        lappend port_pads [pad_branch $root [list $sink] $cell]
       }
       estimate_parasitics -placement
     }
-    puts [format "cts: %-36s latest capture %.3f ns, goal %.3f ns, arrival %.3f ns" $sink $latest $goal \
-      [mean_arrival [list $sink]]]
+    set padded [mean_arrival [list $sink]]
+
+    # Then trim the excess: every pad alone and every two of the port's pads together take the cells of the trim
+    # list that bring the port nearest its goal without falling short of it by more than the tolerance, until no
+    # such change brings it nearer
+    set best_arrival [mean_arrival [list $sink]]
+    set improved [expr {[llength $sram_pad_trim_cells] > 0}]
+    while {$improved} {
+      set improved 0
+      for {set i 0} {$i < [llength $port_pads]} {incr i} {
+        for {set j $i} {$j < [llength $port_pads]} {incr j} {
+          set first [lindex $port_pads $i]
+          set second [lindex $port_pads $j]
+          set best [list [$first getMaster] [$second getMaster]]
+          foreach cell $sram_pad_trim_cells {
+            $first swapMaster [$db findMaster $cell]
+            foreach other [if {$j == $i} {list $cell} else {set sram_pad_trim_cells}] {
+              $second swapMaster [$db findMaster $other]
+              set arrival [mean_arrival [list $sink]]
+              if {$arrival >= $goal - $sram_pad_tolerance && $arrival < $best_arrival - 1e-4} {
+                set best [list [$first getMaster] [$second getMaster]]
+                set best_arrival $arrival
+                set improved 1
+              }
+            }
+          }
+          $first swapMaster [lindex $best 0]
+          $second swapMaster [lindex $best 1]
+        }
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %-36s latest capture %.3f ns, goal %.3f ns, padded %.3f ns, trimmed %.3f ns, %d pads" $sink \
+      $latest $goal $padded [mean_arrival [list $sink]] $pads]
   }
 }
 

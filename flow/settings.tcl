@@ -143,6 +143,8 @@ set sram_clock_lead 0.0
 set sram_clock_derate_ratio [expr {1.05 / 0.95}]
 set sram_pad_limit 6
 set sram_pad_tolerance 0.01
+# Cells that each of those pads may take in the end, so that the port comes nearer its goal (none: pads stay as set)
+set sram_pad_trim_cells {}
 set clock_max_skew 0.15
 set skew_target 0.25
 set insertion_target 2.5

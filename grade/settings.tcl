@@ -54,3 +54,14 @@ set clock_pin_slew 0.20
 # took the trace banks' read paths 0.018 ns past their spare (run s16), where 0.03 ns at ss costs about 0.01 ns of
 # the read hold check's margin at ff
 set sram_pad_tolerance 0.03
+
+# A port's pads then trim their excess over the goal by taking the nearest of these cells, from about 0.1 to 0.55 ns
+# at ss: the pads alone, 0.16 ns at the least and their sums 0.04 to 0.09 ns apart, left one trace bank's port 0.085 ns
+# past its goal and its read paths 0.082 ns short of their allowance (run s16). Trimmed, every port of both revisions
+# stood 0.03 ns short of its goal to 0.01 ns past it (run s18).
+set sram_pad_trim_cells {
+  sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+}
