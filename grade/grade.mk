@@ -208,11 +208,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: all passed"
 
-# For continuous integration: revision A of the grade through detailed placement with the floorplan check, the
-# sign-off command's early checks on it, and equivalence of its stitched netlist with the grade's RTL
-grade-early:
-	$(call grade_make,A) place check-floorplan equiv early
-ci: grade-early
+# For continuous integration: revision A of the current layout through detailed placement with the floorplan check
+# and its test, the 75 MHz sign-off configuration's early checks on it, and equivalence of its stitched netlist with
+# the shipped RTL
+grade-early: grade-rtl
+	$(call grade_make,A) place check-floorplan check-floorplan-test equiv early SIGNOFF_CONFIG=signoff/$(TOP)_75mhz.toml \
+	  EARLY_OUT=build/signoff/early_75mhz_a
 
 # Gate-level reset tests of the grade's layouts at 13.333 and 12.0 ns
 include grade/gatesim.mk
