@@ -210,9 +210,9 @@ signoff:
 
 # For continuous integration: revision A of the current layout through detailed placement with the floorplan check
 # and its test, the 75 MHz sign-off configuration's early checks on it, and equivalence of its stitched netlist with
-# the shipped RTL
+# the shipped RTL, which its prerequisite has made
 grade-early: grade-rtl
-	$(call grade_make,A) place check-floorplan check-floorplan-test equiv early SIGNOFF_CONFIG=signoff/$(TOP)_75mhz.toml \
+	$(call grade_make,A) -o $(GRADE_STAMPS)/rtl.sum place check-floorplan check-floorplan-test equiv early SIGNOFF_CONFIG=signoff/$(TOP)_75mhz.toml \
 	  EARLY_OUT=build/signoff/early_75mhz_a
 
 # Gate-level reset tests of the grade's layouts at 13.333 and 12.0 ns

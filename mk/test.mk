@@ -81,12 +81,14 @@ EARLY_OUT ?= build/signoff/early
 early: $(RESULTS)/8_detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/8_detail_place.def --out $(EARLY_OUT)
 
-# Continuous integration, on the shipped sources: their copy is made once, and the checks then run side by side, each
-# with its output kept together
-CI_JOBS ?= 5
-.PHONY: ci-checks
+# Continuous integration, on the shipped sources: they are made first, and the checks then run side by side, each
+# with its output kept together. The tests of releases 1.1 and 1.2 run in turn, since they share those releases'
+# copies of the sources.
+CI_JOBS ?= 6
+.PHONY: ci-checks ci-eco
 ci:
-	$(MAKE) grade-rtl
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
 	@echo "ci: every check passed"
-ci-checks: model cases-check verify bench-n128 grade-early
+ci-checks: model cases-check verify bench-n128 grade-early ci-eco
+ci-eco: grade-rtl
+	$(MAKE) $(CI_ECO_TESTS)

@@ -167,7 +167,7 @@ eco-order-sdf: $(ORDER_GATESIM_SDFS)
 # The write order test: it must fail on release 1.1's sources and pass on release 1.2's, its checks must catch
 # the broken copies, and the reset-crossing test and the proof of mutant 96 of release 1.1 must keep passing on
 # release 1.2's sources; CI runs it
-ci: eco-order-test
+CI_ECO_TESTS += eco-order-test
 eco-order-test: $(ECO_RTL_FILES) $(ORDER_RTL_FILES)
 	@mkdir -p $(ORDER_BUILD)
 	@if bash $(ORDER_DIR)/tests/run.sh $(ECO_RTL) $(ORDER_BUILD)/test_release > $(ORDER_BUILD)/test_release.log 2>&1; then \

@@ -117,7 +117,7 @@ $(ECO_IMAGE): $(ECO_BUILD)/a/final/$(TOP).def $(ECO_DIR)/image.tcl
 	  IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(ECO_DIR)/image.tcl > $(ECO_BUILD)/a/image_eco.log 2>&1
 
 # The reset-crossing test: it must fail on release 1.0's sources and pass on the patched ones; CI runs it too
-ci: eco-ring-test
+CI_ECO_TESTS += eco-ring-test
 eco-ring-test: $(ECO_RTL_FILES)
 	@if bash $(ECO_DIR)/tests/run.sh rtl $(ECO_BUILD)/test_release > $(ECO_BUILD)/test_release.log 2>&1; then \
 	  tail -5 $(ECO_BUILD)/test_release.log; echo "eco-ring-test: the test passes on release 1.0, which has the fault" >&2; exit 1; \
@@ -130,7 +130,7 @@ eco-ring-test: $(ECO_RTL_FILES)
 # Proof that mutant 96 of the patched sources, which the mutation check leaves alive, is equivalent to them;
 # CI runs it too
 .PHONY: eco-ring-mutant-proof
-ci: eco-ring-mutant-proof
+CI_ECO_TESTS += eco-ring-mutant-proof
 eco-ring-mutant-proof: $(ECO_RTL_FILES)
 	bash $(ECO_DIR)/tests/mutant_proof.sh $(ECO_RTL) $(ECO_BUILD)/mutant_proof
 
