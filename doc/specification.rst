@@ -876,7 +876,10 @@ are 250 ps of skew and 2.5 ns of insertion delay. The tree reaches about
 hang on buffers beside them, fed from the first distribution level. A
 port without read data is balanced to the registers. A port with read
 data gets pads until its early arrival at ss comes 0.22 ns after the
-latest late arrival among its capture registers (Memories). ``ring_clk`` enters at the north edge and
+latest late arrival among its capture registers (Memories). The pads are
+then trimmed to other buffer and delay cells, which bring the port to
+within 0.03 ns short of that goal and 0.01 ns past it in both revisions
+(run s18). ``ring_clk`` enters at the north edge and
 drives only the ring stop and the ring side of the crossing FIFOs; the
 tree builder makes its tree.
 
@@ -1272,7 +1275,8 @@ the specification's 75 MHz. Four things differ from release 2.0:
   (grade/rtl.patch), so that an overflowed channel accumulator stays
   infinite (Segment mapper).
 - Clock tree. Each SRAM port with read data is clocked after the
-  registers that capture them (Memories, Clocking). The read paths then
+  registers that capture them (Memories, Clocking), and the tree builder
+  aims at 0.20 ns of slew at the registers at ss. The read paths then
   keep the read allowance at 13.333 ns but not at 12.0 ns, so the
   83.3 MHz grade stays release 2.0.
 - Layout constraints. The releases' constraints with ``clk`` at
