@@ -234,7 +234,7 @@ Release 2.2: the 75 MHz part
 
 Release 2.2 is a new layout of both revisions at 75 MHz in release 1.3's
 outlines, signal pins, pin order and met5 straps, as the frozen checks of
-both configurations show (run s17). ``make grade-views-75mhz`` writes its
+both configurations show (run s19). ``make grade-views-75mhz`` writes its
 views to build/grade/a/handoff_75mhz and b/handoff_75mhz. For your chip:
 
 - Function. An overflowed channel accumulator stays infinite with its

@@ -22,9 +22,9 @@ Release 2.2
 ===========
 
 Release 2.2 is a new layout of both revisions for the specification's
-75 MHz. It is not signed off and not tagged: revision A misses the SRAM
-read allowance on three paths, and no sign-off run has finished on the
-final layouts (runs s16 and s17).
+75 MHz. Both revisions passed sign-off in run s19, on layouts that commit
+20d7eee rebuilds byte for byte (run s18). Its release run from a clean
+checkout had not finished when this was written, and it is not tagged.
 
 Changes
 -------
@@ -43,8 +43,10 @@ Changes
   section Memories). Its test fails on each broken copy of the tables.
 - Clock tree. Each SRAM port with read data gets pads until its early
   arrival at ss comes 0.22 ns after the latest late arrival among its
-  capture registers, and the tree builder aims at 0.20 ns of clock-pin
-  slew at ss.
+  capture registers. The pads are then trimmed to other buffer and delay
+  cells, which bring every port to between 0.03 ns short of that goal and
+  0.01 ns past it (run s18). The tree builder aims at 0.20 ns of
+  clock-pin slew at ss.
 - Layout. Timed at 13.333 ns (constraints/aclr_sem.layout.sdc, with the
   SRAM read allowance), synthesized at 12.0 ns as release 2.0, with up to
   40 tracks of global routing overflow against the adjusted met2 capacity
@@ -54,16 +56,16 @@ Changes
   and release 2.1's digest check (``release-digest``) stay in the tree
   for their commits, d005e04 and 6115847.
 - Continuous integration now runs the testbench, coverage, mutants and
-  the N = 128 testbench on the shipped sources (build/grade/rtl), and the
-  release 1.3 read allowance rule keeps the check's exit status through
-  its pipe.
+  the N = 128 testbench on the shipped sources (build/grade/rtl), with its
+  checks side by side and without release 1.0's flow (558 s, run i02),
+  and the release 1.3 read allowance rule keeps the check's exit status
+  through its pipe.
 
 Targets
 -------
 
-The figures are those of run s16's last try, from the own checks' scripts
-run on the final layouts; sign-off's own figures for these layouts are
-not available yet.
+Sign-off figures are those of run s19, and the own checks' figures those
+of runs s18 and s19, on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -71,29 +73,41 @@ not available yet.
    * - Target
      - Revision A
      - Revision B
+   * - Setup at ss in func; hold at ff
+     - +1.463 ns; +0.088 ns
+     - +1.410 ns; +0.066 ns
+   * - Clock-pin slew at tt (goal 142.5 ps)
+     - 123.5 ps
+     - 125.4 ps
    * - SRAM read hold check at ss and ff (least spare)
-     - +0.317 ns, +0.057 ns
-     - +0.330 ns, +0.045 ns
+     - +0.299 ns, +0.054 ns
+     - +0.272 ns, +0.025 ns
    * - SRAM reads against the 3 ns allowance plus 0.3 ns
-     - 3 of 304 paths miss, by up to 0.082 ns
-     - all 304 pass, the least 0.029 ns beyond
-   * - Setup in func at ss, typical SRAM model
-     - +1.255 ns
-     - +1.813 ns
-   * - Detailed routing violations
-     - 0
-     - 0
+     - all 304 pass, the least 0.129 ns beyond
+     - all 304 pass, the least 0.015 ns beyond
+   * - Power at tt on the workload (estimate); static IR drop
+     - 97.78 mW; 0.48%
+     - 98.85 mW; 0.52%
+   * - ``clk`` insertion and skew at ss, clock report (plan 2.5 ns,
+       250 ps)
+     - 3.792 ns, 322 ps
+     - 4.216 ns, 419 ps
+   * - DRC, LVS, antennas, frozen check against release 1.3
+     - clean, pass
+     - clean, pass
 
 Open points
 -----------
 
-- Revision A misses the SRAM read allowance (above). Its cause is the
-  step of the pads on ``u_trace1``'s port 1, 0.085 ns over the goal.
-- No sign-off run and no release run has finished on the final layouts.
-  Revision A's previous layout failed sign-off on clock-pin slew (run
-  s17).
-- The gate-level reset tests, the clock report and the hand-off views
-  have not been run on the final layouts.
+- The release run from a clean checkout, the tag, and 30 of the 32
+  gate-level reset runs had not finished when this was written. The two
+  that ran (revision A at ss, at 13.333 and 12.0 ns) fail the timing-check
+  rule on ``u_response_fifo.wr_index[1]``, as on release 2.0's layouts
+  (run s19).
+- The SRAM margins are thin in revision B (0.015 ns of read spare,
+  +0.025 ns of read hold at ff) and rest on the typical-only SRAM model.
+- The clock report misses the plan's targets, by more in revision B than
+  in release 2.0 (4.019 ns and 358 ps there).
 - Release 2.0's open points stand for the rest.
 
 Errata of releases 1.0 to 2.1

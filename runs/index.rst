@@ -490,3 +490,33 @@ ideal. Area is the standard-cell area without macros.
      - 0
      -
      - `s17 <s17-signoff-75mhz-try6.rst>`_
+   * - i02
+     - d192868, b4f2dfb
+     - continuous integration with its checks side by side
+     -
+     -
+     -
+     -
+     -
+     -
+     - `i02 <i02-ci-parallel.rst>`_
+   * - s18
+     - 751e6a2
+     - release 2.2's layouts with the SRAM ports' pads trimmed
+     - +0.229 (A), +0.115 (B) at the layout's constraints, flow report
+     - 0
+     - read hold check +0.054 (A), +0.025 (B) at ff
+     - 14 (A), 7 (B)
+     - 0
+     - 632,826 (A), 630,034 (B)
+     - `s18 <s18-release-2.2-pad-trim.rst>`_
+   * - s19
+     - b4f2dfb
+     - sign-off of release 2.2's layouts in both revisions
+     - +1.463 (A), +1.410 (B) func
+     - 0
+     - +0.088 (A), +0.066 (B) (ff)
+     -
+     - 0
+     - 632,826 (A), 630,034 (B)
+     - `s19 <s19-signoff-release-2.2.rst>`_

@@ -18,35 +18,35 @@ aclr_sem,wire_length_um,2.71417e+06
 aclr_sem_75mhz,bench_bin_to_write_cycles,8
 aclr_sem_75mhz,bench_cycles_per_bin,1
 aclr_sem_75mhz,bench_mapper_cycles_per_point,3
-aclr_sem_75mhz,cell_area_um2,629364
+aclr_sem_75mhz,cell_area_um2,632826
 aclr_sem_75mhz,core_area_um2,8.22726e+06
 aclr_sem_75mhz,die_area_um2,8.3496e+06
-aclr_sem_75mhz,excepted_endpoints,6174
+aclr_sem_75mhz,excepted_endpoints,6170
 aclr_sem_75mhz,exceptions,14
-aclr_sem_75mhz,hold_slack_ns,0.092898
+aclr_sem_75mhz,hold_slack_ns,0.087758
 aclr_sem_75mhz,max_delays_ns,62.5
 aclr_sem_75mhz,period_ns,13.333
-aclr_sem_75mhz,power_mw,97.1145
-aclr_sem_75mhz,setup_slack_ns,2.62164
-aclr_sem_75mhz,synth_cells,45349
-aclr_sem_75mhz,timed_endpoints,45920
-aclr_sem_75mhz,wire_length_um,2.79572e+06
+aclr_sem_75mhz,power_mw,97.7821
+aclr_sem_75mhz,setup_slack_ns,1.46269
+aclr_sem_75mhz,synth_cells,45306
+aclr_sem_75mhz,timed_endpoints,45934
+aclr_sem_75mhz,wire_length_um,2.82237e+06
 aclr_sem_75mhz_revb,bench_bin_to_write_cycles,8
 aclr_sem_75mhz_revb,bench_cycles_per_bin,1
 aclr_sem_75mhz_revb,bench_mapper_cycles_per_point,3
-aclr_sem_75mhz_revb,cell_area_um2,623145
+aclr_sem_75mhz_revb,cell_area_um2,630034
 aclr_sem_75mhz_revb,core_area_um2,7.56018e+06
 aclr_sem_75mhz_revb,die_area_um2,7.67634e+06
 aclr_sem_75mhz_revb,excepted_endpoints,6170
 aclr_sem_75mhz_revb,exceptions,14
-aclr_sem_75mhz_revb,hold_slack_ns,0.095777
+aclr_sem_75mhz_revb,hold_slack_ns,0.066404
 aclr_sem_75mhz_revb,max_delays_ns,62.5
 aclr_sem_75mhz_revb,period_ns,13.333
-aclr_sem_75mhz_revb,power_mw,96.9643
-aclr_sem_75mhz_revb,setup_slack_ns,2.03187
-aclr_sem_75mhz_revb,synth_cells,45349
-aclr_sem_75mhz_revb,timed_endpoints,45918
-aclr_sem_75mhz_revb,wire_length_um,2.71672e+06
+aclr_sem_75mhz_revb,power_mw,98.8537
+aclr_sem_75mhz_revb,setup_slack_ns,1.41047
+aclr_sem_75mhz_revb,synth_cells,45306
+aclr_sem_75mhz_revb,timed_endpoints,45932
+aclr_sem_75mhz_revb,wire_length_um,2.76367e+06
 aclr_sem_83mhz,bench_bin_to_write_cycles,8
 aclr_sem_83mhz,bench_cycles_per_bin,1
 aclr_sem_83mhz,bench_mapper_cycles_per_point,3
