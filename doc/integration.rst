@@ -249,6 +249,8 @@ views to build/grade/a/handoff_75mhz and b/handoff_75mhz. For your chip:
   chip again, make new scan patterns and plan metal-only changes on
   release 2.2's spare groups.
 - Power and IR drop at 75 MHz are in the release notes' table.
+- Hold at the fast corner: +0.088 ns in revision A and +0.066 ns in B
+  inside the block (run s19).
 
 Errata of releases 1.0 to 2.1
 -----------------------------
