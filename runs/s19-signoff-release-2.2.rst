@@ -94,6 +94,14 @@ the plan's targets as in every release: ``clk`` insertion 3.792 ns and
 skew 322 ps at ss in A, 4.216 ns and 419 ps in B, against 2.5 ns and
 250 ps.
 
+A run of the equivalence check alone with ``-v`` on the same files
+proved every compare point in both revisions, where release 2.0 left 660
+(A) and 663 (B) to random cycles::
+
+   pass outputs: 69 of 69 outputs proved equal to the synthesised netlist
+   pass registers: 9685 of 9685 registers' next states proved equal to the synthesised netlist
+   pass macros: 466 of 466 macro inputs proved equal to the synthesised netlist
+
 Release 1.0's frozen check
 ==========================
 
