@@ -22,9 +22,9 @@ Release 2.2
 ===========
 
 Release 2.2 is a new layout of both revisions for the specification's
-75 MHz. Both revisions passed sign-off in run s19, on layouts that commit
-20d7eee rebuilds byte for byte (run s18). Its release run from a clean
-checkout had not finished when this was written, and it is not tagged.
+75 MHz. It is tagged ``v2.2``, and both revisions are signed off by
+release run r08 from a clean checkout of commit 50bca90, which rebuilt
+run s18's layouts byte for byte.
 
 Changes
 -------
@@ -64,8 +64,9 @@ Changes
 Targets
 -------
 
-Sign-off figures are those of run s19, and the own checks' figures those
-of runs s18 and s19, on the same layouts.
+Sign-off figures are those of run s19, which release run r08 read again,
+and the own checks' figures those of runs s18, s19 and r08, on the same
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +100,17 @@ of runs s18 and s19, on the same layouts.
 Open points
 -----------
 
-- The release run from a clean checkout, the tag, and 30 of the 32
-  gate-level reset runs had not finished when this was written. The two
-  that ran (revision A at ss, at 13.333 and 12.0 ns) fail the timing-check
-  rule on ``u_response_fifo.wr_index[1]``, as on release 2.0's layouts
-  (run s19).
+- The gate-level tests fail in 25 of 32 runs (run r08). All 16
+  reset-crossing runs fail the timing-check rule on
+  ``u_response_fifo.wr_index[1]``, as on release 2.0's layouts, with
+  every crossing check passing. All 8 write order runs of revision A fail
+  the test's own condition: with 4 ns (ss) and 2 ns (ff) added at the
+  flops that end a push, the reset reaches them only 0.376 and 0.784 ns
+  after the response FIFO's write pointer, under the test's 1 ns, because
+  in this layout the pointer's reset comes 3.62 ns (ss) after those
+  flops'. The order that the test forces was therefore not reached in A.
+  One run of revision B fails the sweep D rule that run v08 found
+  stricter than the specification.
 - The SRAM margins are thin in revision B (0.015 ns of read spare,
   +0.025 ns of read hold at ff) and rest on the typical-only SRAM model.
 - The clock report misses the plan's targets, by more in revision B than

@@ -520,3 +520,14 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 632,826 (A), 630,034 (B)
      - `s19 <s19-signoff-release-2.2.rst>`_
+   * - r08
+     - 50bca90
+     - release 2.2 by ``make signoff``: both revisions at 75 MHz with
+       ``--release``, every own check, the gate-level tests
+     - +1.463 (A), +1.410 (B) func
+     - 0
+     - +0.088 (A), +0.066 (B) (ff)
+     -
+     - 0
+     - 632,826 (A), 630,034 (B)
+     - `r08 <r08-release-2.2.rst>`_
