@@ -109,6 +109,7 @@ Open points
   after the response FIFO's write pointer, under the test's 1 ns, because
   in this layout the pointer's reset comes 3.62 ns (ss) after those
   flops'. The order that the test forces was therefore not reached in A.
+  With 6 ns added, it was, and no run broke the order (run v09).
   One run of revision B fails the sweep D rule that run v08 found
   stricter than the specification.
 - The SRAM margins are thin in revision B (0.015 ns of read spare,

@@ -531,3 +531,14 @@ ideal. Area is the standard-cell area without macros.
      - 0
      - 632,826 (A), 630,034 (B)
      - `r08 <r08-release-2.2.rst>`_
+   * - v09
+     - 50bca90
+     - write order test of release 2.2 with the reset 6 ns later at the
+       push's flops, 16 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - `v09 <v09-write-order-late-reset.rst>`_

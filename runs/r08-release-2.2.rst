@@ -127,5 +127,5 @@ aclr_sem_75mhz_revb from a clean checkout of commit 50bca90, tagged
 ``v2.2``. The target's list of failed own checks names the clock report
 (the plan's targets, pending row clock_report) and the gate-level tests
 (pending row gate_reset), including revision A's write order runs, which
-did not reach the late reset that they test. Every other own check
-passed.
+did not reach the late reset that they test (run v09 reaches it with
+6 ns added). Every other own check passed.
